@@ -1,0 +1,445 @@
+# ============================================================================
+# hdlc_model.py : reference model of the hdlc_mapper transmit path
+# ============================================================================
+
+from collections import deque
+
+FLAG               = 0x7E
+ESCAPE             = 0x7D
+ESCAPE_XOR         = 0x20
+WORD_BYTES         = 16
+FCS_RESIDUE        = 0xDEBB20E3
+CRC32_REFLECTED    = 0xEDB88320
+JC_GENERATOR       = 0x0D
+SCRAMBLER_TAPS     = 43
+SCRAMBLER_MASK     = (1 << SCRAMBLER_TAPS) - 1
+FLAG_WORD          = bytes([FLAG] * WORD_BYTES)
+ABORT_WORD         = bytes([ESCAPE, FLAG] + [FLAG] * (WORD_BYTES - 2))
+ZERO_WORD          = bytes(WORD_BYTES)
+
+RESET_VALUES = {
+    "GMP_P":            952,
+    "CM_MIN":           0,
+    "CM_MAX":           952,
+    "CM_GAIN":          2,
+    "ES_LOW_WATERMARK": 32,
+    "START_THRESHOLD":  64,
+}
+
+
+# ============================================================================
+# FCS-32
+# ============================================================================
+
+def _crc32_table():
+    table = []
+    for value in range(256):
+        crc = value
+        for _ in range(8):
+            crc = (crc >> 1) ^ CRC32_REFLECTED if crc & 1 else crc >> 1
+        table.append(crc)
+    return table
+
+
+_CRC32_TABLE = _crc32_table()
+
+
+def crc32_update(crc, data):
+    for octet in data:
+        crc = (crc >> 8) ^ _CRC32_TABLE[(crc ^ octet) & 0xFF]
+    return crc
+
+
+def fcs32(data):
+    return crc32_update(0xFFFFFFFF, data) ^ 0xFFFFFFFF
+
+
+def fcs_octets(data, errored=False):
+    value = fcs32(data)
+    if errored:
+        value ^= 0xFFFFFFFF
+    return value.to_bytes(4, "little")
+
+
+def fcs_good(frame_octets):
+    return crc32_update(0xFFFFFFFF, frame_octets) == FCS_RESIDUE
+
+
+# ============================================================================
+# HDLC framing
+# ============================================================================
+
+def stuff_octets(data):
+    result = bytearray()
+    for octet in data:
+        if octet in (FLAG, ESCAPE):
+            result.append(ESCAPE)
+            result.append(octet ^ ESCAPE_XOR)
+        else:
+            result.append(octet)
+    return bytes(result)
+
+
+def hdlc_frame(packet, errored=False):
+    return stuff_octets(bytes(packet) + fcs_octets(packet, errored)) + bytes([FLAG])
+
+
+def stuffed_stream(packets):
+    # Stream modulo idle flags: one leading flag, then each frame with its closing flag
+    result = bytearray([FLAG])
+    for packet, errored in packets:
+        result += hdlc_frame(packet, errored)
+    return bytes(result)
+
+
+# ============================================================================
+# Ingress port
+# ============================================================================
+
+class IngressPort:
+    """Packet delineation of the west port, one call per transferred word."""
+
+    def __init__(self):
+        self.in_packet       = False
+        self.current         = bytearray()
+        self.packets         = []
+        self.dropped_words   = 0
+        self.errored_packets = 0
+
+    def transfer(self, data, sop, eop, empty=0, err=False):
+        data = bytes(data)
+        if sop and self.in_packet:
+            self._close(errored=True)
+        if not sop and not self.in_packet:
+            self.dropped_words += 1
+            return
+        if sop:
+            self.in_packet = True
+            self.current   = bytearray()
+        if eop:
+            self.current += data[:WORD_BYTES - empty]
+            self._close(errored=err)
+        else:
+            self.current += data
+
+    def _close(self, errored):
+        self.packets.append((bytes(self.current), errored))
+        if errored:
+            self.errored_packets += 1
+        self.in_packet = False
+        self.current   = bytearray()
+
+
+def transmit(transfers):
+    """Stuffed stream and counters of a sequence of ingress transfers.
+
+    Each transfer is (data, sop, eop, empty, err). Returns the stream modulo
+    idle flags and the expected PACKETS, ERRORED_PACKETS and DROPPED_WORDS.
+    """
+    port = IngressPort()
+    for data, sop, eop, empty, err in transfers:
+        port.transfer(data, sop, eop, empty, err)
+    counters = {
+        "PACKETS":         len(port.packets),
+        "ERRORED_PACKETS": port.errored_packets,
+        "DROPPED_WORDS":   port.dropped_words,
+    }
+    return stuffed_stream(port.packets), counters
+
+
+def packet_words(packet):
+    """Ingress words of a packet as (data, sop, eop, empty)."""
+    words = []
+    count = max(1, (len(packet) + WORD_BYTES - 1) // WORD_BYTES)
+    for index in range(count):
+        chunk = bytes(packet[index * WORD_BYTES:(index + 1) * WORD_BYTES])
+        empty = WORD_BYTES - len(chunk)
+        chunk = chunk + bytes(empty)
+        words.append((chunk, index == 0, index == count - 1, empty if index == count - 1 else 0))
+    return words
+
+
+# ============================================================================
+# Justification control
+# ============================================================================
+
+def jc_crc8(octets):
+    crc = 0
+    for octet in octets:
+        crc ^= octet
+        for _ in range(8):
+            crc = ((crc << 1) ^ JC_GENERATOR) & 0xFF if crc & 0x80 else (crc << 1) & 0xFF
+    return crc
+
+
+def jc_word(cm):
+    jc1 = (cm >> 6) & 0xFF
+    jc2 = (cm & 0x3F) << 2
+    return (jc1 << 16) | (jc2 << 8) | jc_crc8([jc1, jc2])
+
+
+def jc_decode(word):
+    jc1 = (word >> 16) & 0xFF
+    jc2 = (word >> 8) & 0xFF
+    jc3 = word & 0xFF
+    cm  = (jc1 << 6) | (jc2 >> 2)
+    return cm, jc_crc8([jc1, jc2]) == jc3, (jc2 >> 1) & 1, jc2 & 1
+
+
+# ============================================================================
+# GMP distribution
+# ============================================================================
+
+def gmp_data_positions(cm, positions):
+    step    = min(cm, positions)
+    total   = 0
+    pattern = []
+    for _ in range(positions):
+        total += step
+        if total >= positions:
+            total -= positions
+            pattern.append(True)
+        else:
+            pattern.append(False)
+    return pattern
+
+
+# ============================================================================
+# x^43 + 1 scrambler
+# ============================================================================
+
+class Scrambler:
+    """Self-synchronous scrambler; the state holds the last 43 bits sent."""
+
+    def __init__(self, descramble=False):
+        self.state      = 0
+        self.descramble = descramble
+
+    def word(self, octets):
+        result = bytearray()
+        for octet in octets:
+            out = 0
+            for bit in range(7, -1, -1):
+                value   = (octet >> bit) & 1
+                delayed = (self.state >> (SCRAMBLER_TAPS - 1)) & 1
+                result_bit = value ^ delayed
+                line_bit   = value if self.descramble else result_bit
+                self.state = ((self.state << 1) | line_bit) & SCRAMBLER_MASK
+                out |= result_bit << bit
+            result.append(out)
+        return bytes(result)
+
+
+# ============================================================================
+# Rate controller and configuration
+# ============================================================================
+
+class RateController:
+    """Shadowed registers, sample point and Cm of each frame."""
+
+    def __init__(self):
+        self.written = dict(RESET_VALUES)
+        self.pending = dict(RESET_VALUES)
+        self.active  = dict(RESET_VALUES)
+        self.cm_next    = 0
+        self.cm_current = 0
+        self.cm_pending = 0
+        self.sampled    = False
+
+    def write(self, name, value):
+        self.written[name] = value
+
+    def sample(self, fill):
+        self.pending = dict(self.written)
+        gain = self.pending["CM_GAIN"] & 7
+        self.cm_pending = min(self.pending["CM_MAX"], self.pending["CM_MIN"] + (fill << gain))
+        self.sampled = True
+
+    def frame_start(self):
+        # The announced Cm governs this frame, and the one computed at the last sample point is announced
+        self.cm_current = self.cm_next
+        self.cm_next    = self.cm_pending
+        self.active     = dict(self.pending)
+
+    def jc(self):
+        return jc_word(self.cm_next)
+
+
+# ============================================================================
+# Mapper
+# ============================================================================
+
+class Mapper:
+    """East port: one answer per request.
+
+    The elastic store is given as a callable that returns the next stuffed
+    word, or None while the store is empty, and the fill F as a second one.
+    When a word reaches the store depends on the pipeline timing, which the
+    specification leaves open, so the caller supplies it. The answers then
+    follow from the specification alone: fill words for an empty store,
+    GMP positions from Cm, scrambling of data positions only, and JC.
+    """
+
+    def __init__(self, store, fill=lambda: 0):
+        self.store      = store
+        self.fill       = fill
+        self.rate       = RateController()
+        self.scrambler  = Scrambler()
+        self.position   = None
+        self.pattern    = []
+        self.positions  = RESET_VALUES["GMP_P"]
+        self.requests   = 0
+        self.last_octet = FLAG
+        self.underruns  = 0
+        self.frame_errors = 0
+        self.frames     = 0
+        self.jc         = jc_word(0)
+
+    def request(self, frame_start=False):
+        if frame_start:
+            if self.frames and self.requests != self.positions:
+                self.frame_errors += 1
+            self.rate.frame_start()
+            self.positions = self.rate.active["GMP_P"]
+            self.pattern   = gmp_data_positions(self.rate.cm_current, self.positions)
+            self.position  = 0
+            self.requests  = 0
+            self.frames   += 1
+            self.jc        = self.rate.jc()
+
+        if self.position is None:
+            return ZERO_WORD
+        position = self.position
+        self.position += 1
+        self.requests += 1
+        if position == self.positions - 16:
+            self.rate.sample(self.fill())
+        if position >= self.positions or not self.pattern[position]:
+            return ZERO_WORD
+
+        word = self.store()
+        if word is None:
+            if self.last_octet == FLAG:
+                word = FLAG_WORD
+            elif self.last_octet == ESCAPE:
+                word = FLAG_WORD
+                self.underruns += 1
+            else:
+                word = ABORT_WORD
+                self.underruns += 1
+        self.last_octet = word[-1]
+        return self.scrambler.word(word)
+
+
+def pack_words(stream, complete=True):
+    """Stuffed stream into 16-byte words; the last partial word completed with flags.
+
+    The block also completes a partial word that ends in a closing flag while
+    its elastic store is low, which inserts flags between frames at times the
+    specification leaves open. The model packs the stream densely instead, and
+    its receiver, like any receiver, accepts any number of flags between frames.
+    """
+    words = [bytes(stream[index:index + WORD_BYTES]) for index in range(0, len(stream), WORD_BYTES)]
+    if words and len(words[-1]) < WORD_BYTES and complete:
+        words[-1] = words[-1] + bytes([FLAG] * (WORD_BYTES - len(words[-1])))
+    return words
+
+
+def east_port(words, frame_lengths, arrivals=None, configuration=None):
+    """Answers to back-to-back frames of the given request counts.
+
+    words        stuffed words in store order
+    arrivals     request index at which each word reaches the store (default: all at 0)
+    configuration  {frame index: {register: value}} writes made before that frame's first request
+    Returns (answers, jc per frame, mapper).
+    """
+    arrivals = arrivals or [0] * len(words)
+    state    = {"next": 0, "request": 0}
+
+    def store():
+        index = state["next"]
+        if index < len(words) and arrivals[index] <= state["request"]:
+            state["next"] += 1
+            return words[index]
+        return None
+
+    def fill():
+        index = state["next"]
+        count = 0
+        while index < len(words) and arrivals[index] <= state["request"]:
+            count += 1
+            index += 1
+        return min(count, 256)
+
+    mapper  = Mapper(store, fill)
+    answers = []
+    jcs     = []
+    for frame, length in enumerate(frame_lengths):
+        for name, value in (configuration or {}).get(frame, {}).items():
+            mapper.rate.write(name, value)
+        for position in range(length):
+            answers.append(mapper.request(frame_start=position == 0))
+            state["request"] += 1
+            if position == 0:
+                jcs.append(mapper.jc)
+    return answers, jcs, mapper
+
+
+# ============================================================================
+# Receiver
+# ============================================================================
+
+class Receiver:
+    """Descrambler, deframer and destuffer of the east port."""
+
+    def __init__(self):
+        self.descrambler = Scrambler(descramble=True)
+        self.escaped     = False
+        self.current     = bytearray()
+        self.good        = []
+        self.bad         = []
+        self.aborts      = 0
+        self.errors      = []
+
+    def data_word(self, word):
+        for octet in self.descrambler.word(word):
+            self.octet(octet)
+
+    def octet(self, octet):
+        if octet == FLAG:
+            if self.escaped:
+                self.aborts  += 1
+                self.current  = bytearray()
+            elif self.current:
+                if len(self.current) >= 4 and fcs_good(self.current):
+                    self.good.append(bytes(self.current[:-4]))
+                else:
+                    self.bad.append(bytes(self.current))
+                self.current = bytearray()
+            self.escaped = False
+            return
+        if self.escaped:
+            if octet not in (FLAG ^ ESCAPE_XOR, ESCAPE ^ ESCAPE_XOR):
+                self.errors.append("escape followed by 0x%02X" % octet)
+            self.current.append(octet ^ ESCAPE_XOR)
+            self.escaped = False
+        elif octet == ESCAPE:
+            self.escaped = True
+        else:
+            self.current.append(octet)
+
+
+def receive(answers, frame_lengths, cms, positions=952):
+    """Receive answers of back-to-back frames, Cm of each frame given."""
+    receiver = Receiver()
+    index    = 0
+    for frame, length in enumerate(frame_lengths):
+        pattern = gmp_data_positions(cms[frame], positions)
+        for position in range(length):
+            word = answers[index]
+            index += 1
+            if position < positions and pattern[position]:
+                receiver.data_word(word)
+            elif word != ZERO_WORD:
+                receiver.errors.append("stuff position %d of frame %d not zero" % (position, frame))
+    return receiver
