@@ -160,33 +160,45 @@ module head_scheduler #(
   // Prefetch buffer
   // ==========================================================================
 
-  logic [255:0] pair0_data;
-  logic [255:0] pair1_data;
-  logic [31:0]  pair0_side;
-  logic [31:0]  pair1_side;
-  logic [1:0]   pair_full;
-  logic         fill_pair;
-  logic         head_pair;
-  logic         head_word;
-  logic [1:0]   pair_clk;
+  // Three pairs in a ring. A read can be asked for only every other cycle and
+  // lands three cycles later, while the head pair may hold a single word of the
+  // packet, so two more pairs are needed to cover the time to the next read.
+  localparam int PAIRS = 3;
 
-  for (genvar i = 0; i < 2; i++) begin : g_pair
+  logic [255:0]     pair_data [PAIRS];
+  logic [31:0]      pair_side [PAIRS];
+  logic [PAIRS-1:0] pair_full;
+  logic [PAIRS-1:0] pair_landing;
+  logic [PAIRS-1:0] pair_clk;
+  logic [1:0]       fill_pair;
+  logic [1:0]       head_pair;
+  logic [1:0]       head_following;
+  logic             head_word;
+
+  always_comb begin
+    for (int i = 0; i < PAIRS; i++) begin
+      pair_landing[i] = read_landing && fill_pair == 2'(i);
+    end
+  end
+
+  for (genvar i = 0; i < PAIRS; i++) begin : g_pair
+    logic [255:0] data;
+    logic [31:0]  side;
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (read_landing && fill_pair == 1'(i)),
+      .enable      (pair_landing[i]),
       .test_enable (scan_en),
       .gated_clk   (pair_clk[i])
     );
-  end
 
-  always_ff @(posedge pair_clk[0]) begin
-    pair0_data <= read_data;
-    pair0_side <= read_side;
-  end
+    always_ff @(posedge pair_clk[i]) begin
+      data <= read_data;
+      side <= read_side;
+    end
 
-  always_ff @(posedge pair_clk[1]) begin
-    pair1_data <= read_data;
-    pair1_side <= read_side;
+    assign pair_data[i] = data;
+    assign pair_side[i] = side;
   end
 
   // Front word. Its sideband, presence and last-word flag are registered
@@ -196,68 +208,81 @@ module head_scheduler #(
   logic         front_last;
   logic         freeing;
 
-  logic [1:0]   pair_full_next;
-  logic         head_pair_next;
-  logic         head_word_next;
-  logic [31:0]  pair0_side_next;
-  logic [31:0]  pair1_side_next;
-  logic [31:0]  head_side_next;
+  logic [PAIRS-1:0] pair_full_next;
+  logic [1:0]       head_pair_next;
+  logic             head_word_next;
+  logic             head_landing;
+  logic [31:0]      head_side_held;
+  logic [31:0]      head_side_next;
+  logic             front_valid_next;
 
   // The data select has its own one-hot register, so that the control copy
   // of the head position drives only a few loads
-  logic [3:0] data_select;
+  logic [2*PAIRS-1:0] data_select;
 
   always_comb begin
     for (int i = 0; i < 128; i++) begin
-      front_data[i] = (data_select[0] && pair0_data[i])
-                   || (data_select[1] && pair0_data[128 + i])
-                   || (data_select[2] && pair1_data[i])
-                   || (data_select[3] && pair1_data[128 + i]);
+      front_data[i] = 1'b0;
+      for (int j = 0; j < PAIRS; j++) begin
+        front_data[i] = front_data[i]
+                     || (data_select[2*j] && pair_data[j][i])
+                     || (data_select[2*j+1] && pair_data[j][128 + i]);
+      end
     end
   end
 
-  assign freeing = issue && front_last;
+  assign freeing        = issue && front_last;
+  assign head_following = (head_pair == 2'(PAIRS - 1)) ? 2'd0 : head_pair + 2'd1;
 
+  // The head candidates come from registers and freeing selects between them
+  // last. Read data that lands at the head passes a single select, because
+  // it arrives late from the macro.
   always_comb begin
     pair_full_next = pair_full;
-    head_pair_next = head_pair;
     head_word_next = head_word;
-    for (int i = 0; i < 2; i++) begin
-      if (read_landing && fill_pair == 1'(i)) begin
+    for (int i = 0; i < PAIRS; i++) begin
+      if (pair_landing[i]) begin
         pair_full_next[i] = 1'b1;
-      end else if (freeing && head_pair == 1'(i)) begin
+      end else if (freeing && head_pair == 2'(i)) begin
         pair_full_next[i] = 1'b0;
       end
     end
     if (freeing) begin
-      head_pair_next = !head_pair;
-      head_word_next = 1'b0;
-    end else if (issue) begin
-      head_word_next = 1'b1;
+      head_pair_next   = head_following;
+      head_word_next   = 1'b0;
+      head_landing     = pair_landing[head_following];
+      head_side_held   = pair_side[head_following];
+      front_valid_next = pair_full[head_following] || pair_landing[head_following];
+    end else begin
+      head_pair_next   = head_pair;
+      head_landing     = pair_landing[head_pair];
+      head_side_held   = pair_side[head_pair];
+      front_valid_next = pair_full[head_pair] || pair_landing[head_pair];
+      if (issue) begin
+        head_word_next = 1'b1;
+      end
     end
-    pair0_side_next = (read_landing && !fill_pair) ? read_side : pair0_side;
-    pair1_side_next = (read_landing && fill_pair) ? read_side : pair1_side;
-    head_side_next  = head_pair_next ? pair1_side_next : pair0_side_next;
+    head_side_next = head_landing ? read_side : head_side_held;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_full   <= 2'b00;
-      fill_pair   <= 1'b0;
-      head_pair   <= 1'b0;
+      pair_full   <= '0;
+      fill_pair   <= 2'd0;
+      head_pair   <= 2'd0;
       head_word   <= 1'b0;
       front_valid <= 1'b0;
       front_last  <= 1'b0;
-      data_select <= 4'b0001;
+      data_select <= 6'b000001;
     end else begin
       pair_full   <= pair_full_next;
       head_pair   <= head_pair_next;
       head_word   <= head_word_next;
-      front_valid <= pair_full_next[head_pair_next];
+      front_valid <= front_valid_next;
       front_last  <= head_word_next || !head_side_next[16 + SIDE_VALID];
-      data_select <= 4'b0001 << {head_pair_next, head_word_next};
+      data_select <= 6'b000001 << {head_pair_next, head_word_next};
       if (read_landing) begin
-        fill_pair <= !fill_pair;
+        fill_pair <= (fill_pair == 2'(PAIRS - 1)) ? 2'd0 : fill_pair + 2'd1;
       end
     end
   end
@@ -267,12 +292,13 @@ module head_scheduler #(
   end
 
   // A read asked for now lands two cycles after the next edge. It may go ahead
-  // when at most one pair is held after that edge, counting the pair that lands
-  // there and freeing the pair whose last word issues now.
-  logic [1:0] pairs_after;
+  // when at most two pairs are held after that edge, counting the pair that
+  // lands there and freeing the pair whose last word issues now. At most three
+  // are ever held, so freeing alone makes room for a read.
+  logic [2:0] pairs_held;
 
-  assign pairs_after = 2'(pair_full[0]) + 2'(pair_full[1]) + 2'(read_landing) - 2'(freeing);
-  assign read_ready  = pairs_after <= 2'd1;
+  assign pairs_held = 3'(pair_full[0]) + 3'(pair_full[1]) + 3'(pair_full[2]) + 3'(read_landing);
+  assign read_ready = pairs_held < 3'(PAIRS) || freeing;
 
   // ==========================================================================
   // Issue

@@ -26,6 +26,7 @@ module stuffer_escape #(
   localparam int LAST_BASE      = GROUP_BYTES * (GROUPS - 1);
   localparam int LOCAL_VALUES   = SEGMENT_BYTES - LAST_BASE;
   localparam int COUNT_VALUES   = SEGMENT_BYTES + 1;
+  localparam int PART_VALUES    = SEGMENT_BYTES + LOCAL_VALUES + 1;
 
   // Counts are one-hot (bit v set for the value v), and two counts are added
   // by shifting one by each set bit of the other. This keeps the prefix
@@ -59,7 +60,7 @@ module stuffer_escape #(
   logic [COUNT_VALUES-1:0]  group_base  [GROUPS];
   logic [LOCAL_VALUES:0]    last_total;
   logic [COUNT_VALUES-1:0]  length_count;
-  logic [LOCAL_VALUES+SEGMENT_BYTES:0] length_part;
+  logic [PART_VALUES-1:0]   length_part;
   logic                     ends_flag;
 
   // Escape flags
@@ -111,8 +112,7 @@ module stuffer_escape #(
     length_part = '0;
     for (int n = 1; n <= SEGMENT_BYTES; n++) begin
       length_part = length_part
-                  | ({(LOCAL_VALUES+SEGMENT_BYTES+1){length_count[n]}}
-                     & ((LOCAL_VALUES+SEGMENT_BYTES+1)'(last_total) << n));
+                  | ({PART_VALUES{length_count[n]}} & (PART_VALUES'(last_total) << n));
     end
   end
 
@@ -122,7 +122,7 @@ module stuffer_escape #(
   logic [SEGMENT_BYTES-1:0] escape_1;
   logic [LOCAL_VALUES-1:0]  local_count_1 [SEGMENT_BYTES];
   logic [LAST_BASE:0]       group_base_1  [GROUPS];
-  logic [LOCAL_VALUES+SEGMENT_BYTES:1] length_part_1;
+  logic [PART_VALUES-1:1]   length_part_1;
   logic                     ends_flag_1;
 
   always_ff @(posedge clk) begin
@@ -142,7 +142,7 @@ module stuffer_escape #(
     for (int g = 0; g < GROUPS; g++) begin
       group_base_1[g] <= group_base[g][LAST_BASE:0];
     end
-    length_part_1  <= length_part[LOCAL_VALUES+SEGMENT_BYTES:1];
+    length_part_1  <= length_part[PART_VALUES-1:1];
     ends_flag_1    <= ends_flag;
   end
 

@@ -420,6 +420,80 @@ module packet_front_tb;
   end
 
   // ==========================================================================
+  // Issue continuity
+  // ==========================================================================
+
+  // A word written to the ingress store in cycle n can issue in cycle n + 3 at
+  // the earliest. From then on, a started packet must issue it in every cycle
+  // except the one after a split word and one without elastic-store credit.
+  localparam int STORE_TO_ISSUE = 3;
+
+  typedef struct {
+    int cycle;
+    bit eop;
+    bit split;
+  } stored_word_t;
+
+  stored_word_t stored_words[$];
+  bit           packet_open = 0;
+  bit           after_split = 0;
+  bit           credit_now = 0;
+  int           head_bubbles = 0;
+
+  function automatic stored_word_t stored_word(logic [127:0] data, logic [15:0] side);
+    stored_word_t word;
+    int           count;
+    int           escapes;
+    word.cycle = cycle;
+    word.eop   = side[2];
+    count      = word.eop ? 16 - int'(side[7:4]) : 16;
+    escapes    = 0;
+    for (int i = 0; i < count; i++) begin
+      escapes += int'(is_special(data[8*i +: 8]));
+    end
+    word.split = count + escapes + (word.eop ? 9 : 0) > SEGMENT_LIMIT;
+    return word;
+  endfunction
+
+  always @(posedge clk) begin
+    stored_word_t word;
+    if (reset) begin
+      stored_words.delete();
+      packet_open = 0;
+      after_split = 0;
+    end else begin
+      if (dut.u_head_scheduler.issue) begin
+        if (stored_words.size() == 0) begin
+          fail("word issued that was never stored");
+        end else begin
+          word = stored_words.pop_front();
+          packet_open = !word.eop;
+        end
+        if (after_split) begin
+          fail("word issued in the cycle after a split word");
+        end
+        after_split = word.split;
+      end else begin
+        if (packet_open && !after_split && credit_now && stored_words.size() > 0
+            && cycle - stored_words[0].cycle >= STORE_TO_ISSUE) begin
+          head_bubbles++;
+          fail($sformatf("head idle inside a started packet, next word stored in cycle %0d",
+                         stored_words[0].cycle));
+        end
+        after_split = 0;
+      end
+
+      if (dut.u_pair_buffer.writing) begin
+        stored_words.push_back(stored_word(dut.u_pair_buffer.write_data[127:0], dut.u_pair_buffer.write_side[15:0]));
+        if (dut.u_pair_buffer.write_side[16]) begin
+          stored_words.push_back(stored_word(dut.u_pair_buffer.write_data[255:128], dut.u_pair_buffer.write_side[31:16]));
+        end
+      end
+    end
+    credit_now = es_free_words >= 9'(RESERVE);
+  end
+
+  // ==========================================================================
   // Sequencing
   // ==========================================================================
 
@@ -619,6 +693,38 @@ module packet_front_tb;
     es_free_words = 9'(RESERVE);
     drain();
 
+    // Complete packets behind a last word that shares their first entry, with
+    // source pauses of both parities
+    start_threshold = 10'd1023;
+    for (int pause = 20; pause < 24; pause++) begin
+      for (int lead = 1; lead <= 4; lead++) begin
+        queue_packet(16 * lead - 3, 0, 0, 0, 0, -1, 0);
+        queue_packet(64 * 16, 0, 0, 0, 0, -1, 0);
+        send_queue[send_queue.size() - 16].gap = pause;
+      end
+    end
+    drain();
+
+    // Short packets with lone last words, stored during a credit stall and
+    // then sent back to back
+    for (int round = 0; round < 2; round++) begin
+      start_threshold = (round == 0) ? 10'd1023 : 10'd2;
+      es_free_words   = 9'(RESERVE - 1);
+      for (int p = 0; p < 40; p++) begin
+        frame_first = send_queue.size();
+        queue_packet(int'($urandom_range(1, 96)), (p % 3 == 0) ? 60 : 0, 0, 0, 0, -1, 0);
+        if (p % 4 != 3) begin
+          send_queue[frame_first].gap = 3;
+        end
+      end
+      while (send_queue.size() > 0 || presenting) begin
+        step();
+      end
+      run_cycles(20);
+      es_free_words = 9'd256;
+      drain();
+    end
+
     // Core reset inside a packet, then its remaining words without sop
     start_threshold = 10'd1023;
     queue_packet(20 * 16, 10, 0, 0, 0, 8, 0);
@@ -646,7 +752,8 @@ module packet_front_tb;
     // Counts
     $display("frames %0d (errored %0d), dropped words %0d, segments %0d, split words %0d, 21-byte segments %0d",
              model_frames, model_errored, model_dropped, segments_seen, split_words, full_last_segments);
-    $display("most ingress entries %0d, cycles %0d", most_entries, cycle);
+    $display("most ingress entries %0d, cycles %0d, head idle inside started packets %0d",
+             most_entries, cycle, head_bubbles);
     if (packets_seen != model_frames || errored_seen != model_errored || dropped_seen != model_dropped) begin
       fail($sformatf("counts: packets %0d errored %0d dropped %0d", packets_seen, errored_seen, dropped_seen));
     end
