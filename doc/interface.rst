@@ -97,8 +97,10 @@ with ``in_sop`` and cleared by one with ``in_eop``.
 
 ``in_ready`` is low while the core is in reset and in the first cycle after
 the core reset ends. It is high at most four cycles after the core reset ends,
-and stays high while the ingress store (512 words) has room. Sustained rate is
-one word per cycle for packets without flag or escape bytes.
+and falls when 250 of the 256 entries of the ingress store (512 words) are in
+use, which leaves room for the words still on their way into the store.
+Sustained rate is one word per cycle for packets without flag or escape
+bytes.
 
 4. HDLC Stream
 ==============
@@ -279,16 +281,16 @@ Each reset acts on its own domain only.
 
 .. table:: Effect of a reset of one domain
 
-   ================  ================================================  ================================================
-   Reset             ``clk_core`` side                                 ``clk_cfg`` side
-   ================  ================================================  ================================================
-   ``rst_core_n``    Every register, counter, store and pipeline       An access in progress waits. ``cfg_ack`` falls
-                     returns to its reset value. Stored packets are     within three ``clk_cfg`` cycles and no access
-                     lost. ``in_ready`` and ``odu_data_valid`` are low  is acknowledged until the core is out of reset
-   ``rst_cfg_n``     Unaffected, and traffic continues                 ``cfg_ack`` is low. An access in progress is
-                                                                       abandoned, and may or may not have been
-                                                                       performed
-   ================  ================================================  ================================================
+   ================  ==================================================  ================================================
+   Reset             ``clk_core`` side                                   ``clk_cfg`` side
+   ================  ==================================================  ================================================
+   ``rst_core_n``    Every register, counter, store and pipeline         An access in progress waits. ``cfg_ack`` falls
+                     returns to its reset value. Stored packets are      within three ``clk_cfg`` cycles and no access
+                     lost. ``in_ready`` and ``odu_data_valid`` are low   is acknowledged until the core is out of reset
+   ``rst_cfg_n``     Unaffected, and traffic continues                   ``cfg_ack`` is low. An access in progress is
+                                                                         abandoned, and may or may not have been
+                                                                         performed
+   ================  ==================================================  ================================================
 
 An access that a reset makes the block perform twice gives the same result,
 because no register has a side effect on read, and a counter is cleared by any

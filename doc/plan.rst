@@ -85,7 +85,21 @@ escape detection and counting are done in the two stages before.
 
 The head scheduler issues a word only while the elastic store has room for
 every word that can still be in flight between the head and the elastic-store
-write. Each issued segment yields at most two elastic-store words.
+write. A decision uses the free count of the cycle before, and 11 issued words
+are not yet in it: 5 cycles from the decision to the segment register, 3 in
+the stuffer, one for the free count and one for the credit register, and the
+word issued now. Each issued word yields at most two elastic-store words, and
+4 more cover the accumulator's residue and flag completion, so the reserve is
+2 x 11 + 4 = 26 words.
+
+2.5 Prefetch
+------------
+
+The ingress store reads one pair every two cycles, and a read lands three
+cycles after it is asked. The head keeps a ring of three pairs. While a packet
+is sent, at most one buffered pair holds a single word of it (the pair that it
+shares with the end of the packet before), so three pairs cover the wait for
+the next read slot and a stored packet leaves in consecutive cycles.
 
 3. Memories
 ===========
@@ -96,13 +110,13 @@ because the register-file model in the kit has other ports than its abstract.
 
 .. table:: Memories
 
-   ================  ======================  =====  ===========  ==========================================
-   Store             Macro                   Count  Size (um)    Organisation
-   ================  ======================  =====  ===========  ==========================================
-   Ingress data      ``fakeram_256x64``      4      16.72 x 42.0 One 256-bit word pair per entry
-   Ingress sideband  ``fakeram7_256x32``     1      8.36 x 42.0  Start, end, empty, error, escapes, valid
-   Elastic store     ``fakeregfile_128x64``  4      8.36 x 33.6  Even and odd banks of 128 bits
-   ================  ======================  =====  ===========  ==========================================
+   ================  ======================  =====  ============  ==========================================
+   Store             Macro                   Count  Size (um)     Organisation
+   ================  ======================  =====  ============  ==========================================
+   Ingress data      ``fakeram_256x64``      4      16.72 x 42.0  One 256-bit word pair per entry
+   Ingress sideband  ``fakeram7_256x32``     1      8.36 x 42.0   Start, end, empty, error, escapes, valid
+   Elastic store     ``fakeregfile_128x64``  4      8.36 x 33.6   Even and odd banks of 128 bits
+   ================  ======================  =====  ============  ==========================================
 
 The nine macros cover 4,284 um2. The ingress store writes on even cycles and
 reads on odd cycles, which gives one word pair in and one out every two cycles.
@@ -225,6 +239,64 @@ Every macro pin faces the logic that drives and reads it. Macros have 2 um
 halos. Pins are on M4 at the west and east edges and on M5 at the north edge,
 in the bit order of the logic they feed.
 
+6.3 Derived sizes
+-----------------
+
+The base netlist places to 4,181 um2 of cells at their scan-twin size and 112
+um2 of taps, beside 4,284 um2 of macros. At 44% this needs a core of 19,492
+um2, which at 1.5:1 gives the outline below.
+
+.. table:: Outline of the base revision
+
+   ==========  ==============================================
+   Item        Value
+   ==========  ==============================================
+   Die         175.392 x 118.260 um
+   Core        171.072 x 113.940 um at (2.16, 2.16)
+   Rows        1,620 half rows, each with a tap
+   ==========  ==============================================
+
+The zone widths follow from the macros, their halos and channels, and the
+cells of each zone. The west zone holds a 6.48 um port strip, the two data
+columns of 16.72 um with a 10.8 um shared channel, and the 8.36 um sideband
+column. The centre-east zone holds the two 8.36 um register-file columns and
+a 12.96 um channel for the write steering and read capture.
+
+.. table:: Zone widths in core coordinates
+
+   ============  ==================  =====
+   Zone          Span (um)           Share
+   ============  ==================  =====
+   West          0 to 69.55          41%
+   Centre west   69.55 to 119.39     29%
+   Centre east   119.39 to 157.24    22%
+   East          157.24 to 171.07    8%
+   ============  ==================  =====
+
+The west zone is wider than the first plan's 35% because the two 84 um
+columns of data macros and the sideband column take 54 um with their halos
+and channel. The east zone is held at its 14 um minimum, since the mapper's
+output pipeline needs little area.
+
+.. table:: Macro placement (lower-left corner, core coordinates)
+
+   ========================================  ======  ==================  =========
+   Instance                                  Orient  Position (um)       Pins face
+   ========================================  ======  ==================  =========
+   ``u_front.u_ingress_store.g_data[0]``     MY      8.640, 0.000        east
+   ``u_front.u_ingress_store.g_data[1]``     R180    8.640, 44.040       east
+   ``u_front.u_ingress_store.g_data[2]``     R0      40.176, 0.000       west
+   ``u_front.u_ingress_store.g_data[3]``     MX      40.176, 44.040      west
+   ``u_front.u_ingress_store.u_side_ram``    MY      59.184, 22.032      east
+   ``u_elastic_store.g_bank[0].g_half[0]``   MY      121.392, 22.416     east
+   ``u_elastic_store.g_bank[0].g_half[1]``   R180    121.392, 58.056     east
+   ``u_elastic_store.g_bank[1].g_half[0]``   R0      146.880, 22.416     west
+   ``u_elastic_store.g_bank[1].g_half[1]``   MX      146.880, 58.056     west
+   ========================================  ======  ==================  =========
+
+The upper macro of each column is flipped, so that the address pins of the
+two macros of a column meet in the middle of the shared channel.
+
 7. Routing and Power
 ====================
 
@@ -234,8 +306,12 @@ vertical bands. In the block's LEF abstract the reserved bands are left open on
 M7 and the M7 area between them is obstructed, so that the chip router uses
 only the reserved tracks.
 
-Power uses M1 and M2 rails, M5 and M6 straps, via stacks through M7 outside
-the reserved bands, and M8 and M9 straps. The block's supply pins are on M9.
+The M7 reservation is built as six evenly spaced bands of 153 tracks, 918 of
+the 2,741 M7 tracks over the block (33.5%).
+
+Power uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 strap pairs
+in the gaps between the reserved bands, and M8 and M9 straps 1.6 um wide at a
+10.8 um pitch. The block's supply pins are on M9.
 Each macro's M4 supply pins are strapped on M5. For static IR each
 ``fakeram_256x64`` is taken at 3 mW, each ``fakeregfile_128x64`` at 4 mW and
 the ``fakeram7_256x32`` at 2 mW, and the limit is 3% of the supply per rail.
@@ -258,5 +334,22 @@ cycle therefore accepts 8,000 words in the first 8,000 cycles.
 8.2 Size
 --------
 
-``ESCAPE_SLOTS`` is set after the first synthesis so that the placed base
-design comes nearest to 50,000 instances.
+``ESCAPE_SLOTS`` was set after the first synthesis so that the placed base
+design comes nearest to the planned 50,000 instances. The table gives the
+synthesized size at both ends of the range that the build serves.
+
+.. table:: Size by escape slots
+
+   =============  ===========  =======  ========================
+   ESCAPE_SLOTS   Synthesized  Flops    Placed, with 3,837 taps
+   =============  ===========  =======  ========================
+   16             29,219       5,500    32,131
+   12             28,307       5,467    not placed
+   =============  ===========  =======  ========================
+
+``ESCAPE_SLOTS`` is 16, the size nearest to the estimate. The estimate of
+50,000 placed instances was about 1.6 times the design, and the planned size
+is corrected to about 32,000 placed instances before the clock tree, or
+about 34,000 with the tree and hold buffers. The design is neither padded nor
+cut to reach the estimate. The final revision is expected to add about 8% of
+logic to this base.

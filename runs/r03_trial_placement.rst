@@ -31,14 +31,14 @@ small.
 
 .. table:: Zones
 
-   ============  =============  =====
-   Zone          Span (um)      Share
-   ============  =============  =====
-   West          0 to 69.55     41%
-   Centre west   69.55 to 119.39 29%
-   Centre east   119.39 to 157.24 22%
-   East          157.24 to 171.07 8%
-   ============  =============  =====
+   ============  ==================  =====
+   Zone          Span (um)           Share
+   ============  ==================  =====
+   West          0 to 69.55          41%
+   Centre west   69.55 to 119.39     29%
+   Centre east   119.39 to 157.24    22%
+   East          157.24 to 171.07    8%
+   ============  ==================  =====
 
 The ingress macros stand in two columns flush with the south edge, the upper
 macro of each column flipped so that the address pins of both meet in the
