@@ -93,3 +93,13 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/backend.mk
+
+# ============================================================================
+# Sign-off of the base revision: every check of signoff, then the own checks
+# ============================================================================
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	$(SIGNOFF) --out build/signoff/full
+	$(MAKE) checks

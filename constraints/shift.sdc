@@ -68,6 +68,39 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 
 # ============================================================================
+# Crossings between clk_cfg and clk_core
+# ============================================================================
+# Every chain stays in one clock, so no shift path crosses between the two
+# clocks. The functional crossings remain and are not captured while scan_en
+# is high. They keep one shift period as a bound and have no hold check,
+# because the two trees are not balanced against each other.
+set request_launch [get_cells {u_config_port.access_request*}]
+set request_sync   [get_cells {u_registers.u_request_sync.first_stage*}]
+set held_command   [get_cells {u_config_port.access_write* u_config_port.access_address*}]
+set status_sync    [get_cells {u_config_port.u_acknowledge_sync.first_stage* u_config_port.u_running_sync.first_stage*}]
+set held_read      [get_cells {u_registers.access_read_data*}]
+
+# Request level into its clk_core synchronizer, bounded to one shift period
+set_max_delay $shift_period -ignore_clock_latency -from $request_launch -to $request_sync
+# Request level: functional crossing, not captured in shift, no hold check
+set_false_path -hold -from $request_launch -to $request_sync
+
+# Held command and write data into clk_core, bounded to one shift period
+set_max_delay $shift_period -ignore_clock_latency -from $held_command -to [get_clocks clk_core]
+# Held command: functional crossing, not captured in shift, no hold check
+set_false_path -hold -from $held_command -to [get_clocks clk_core]
+
+# Acknowledge and core status into their clk_cfg synchronizers, bounded to one shift period
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to $status_sync
+# Acknowledge and status levels: functional crossing, not captured in shift, no hold check
+set_false_path -hold -from [get_clocks clk_core] -to $status_sync
+
+# Held read data into clk_cfg, bounded to one shift period
+set_max_delay $shift_period -ignore_clock_latency -from $held_read -to [get_clocks clk_cfg]
+# Held read data: functional crossing, not captured in shift, no hold check
+set_false_path -hold -from $held_read -to [get_clocks clk_cfg]
+
+# ============================================================================
 # Asynchronous resets
 # ============================================================================
 # Core reset asserts asynchronously and is released through its synchronizer: bounded to one shift period

@@ -1,0 +1,67 @@
+# ============================================================================
+# backend.mk : scan stitching, clock tree, routing, ECO and final views
+# ============================================================================
+
+# ============================================================================
+# Settings by stage
+# ============================================================================
+# Clock tree and repair
+export HOLD_MARGIN          = 10
+
+# Routing
+export CLOCK_ROUTING_LAYERS = M4-M7
+export ROUTE_ADJUSTMENTS    = M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Each Vt in use needs its own fill, since the implant layers differ
+export FILL_CELLS           = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                              DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                              DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# ECO
+export HOLD_BUFFER          = BUFx2_ASAP7_75t_L
+export RCX_RULES            = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Final views; the fake macros ship no layout
+export CELL_GDS             = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY      = fake.*
+
+.PHONY: stitch cts route eco finish checks
+
+# ============================================================================
+# Stages after placement
+# ============================================================================
+stitch: $(BUILD)/3_5_stitch.odb
+cts:    $(BUILD)/4_cts.odb
+route:  $(BUILD)/5_route.odb
+eco:    $(BUILD)/5_3_eco.odb
+finish: $(BUILD)/6_final.gds
+
+$(BUILD)/3_5_stitch.odb: $(BUILD)/3_place.odb flow/scan_stitch.py
+	$(call stage,3_5_stitch,env SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_REPORT=$(BUILD)/reports/scan_chains.txt $(PYROAD) flow/scan_stitch.py)
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_5_stitch.odb flow/cts.tcl $(SDC_FILE)
+	$(call stage,4_1_cts,env STAGE=4_1_cts $(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl
+	$(call stage,4_2_cts_repair,env STAGE=4_cts $(OPENROAD) flow/cts_repair.tcl)
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl
+	$(call stage,5_route,env STAGE=5_route $(OPENROAD) flow/route.tcl)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl
+	$(call stage,5_3_eco,env STAGE=5_3_eco $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl
+	$(call stage,6_1_finish,$(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
+	$(call stage,6_2_gds,$(PYTHON_EXE) flow/stream_gds.py)
+
+# ============================================================================
+# Project checks on the final layout
+# ============================================================================
+checks: $(BUILD)/6_final.gds
+	$(call stage,check_clock_skew,$(OPENROAD) scripts/clock_skew.tcl)
+	$(call stage,check_vt_mix,python3 scripts/vt_mix.py $(BUILD)/6_final.v)
+	$(call stage,check_scan_flush,python3 scripts/scan_flush.py $(BUILD)/6_final.v)
+	$(call stage,check_x,python3 scripts/x_check.py $(BUILD)/6_final.v)
+	$(PYROAD) scripts/check_floorplan.py $(BUILD)/6_final.odb
