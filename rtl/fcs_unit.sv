@@ -144,10 +144,21 @@ module fcs_unit (
 
   clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (word_valid),
+    .enable      (word_valid || reset),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
+
+  // The CRC is reset although a start word never reads it. Synthesis folds
+  // the start select into the XOR tree, and a four-state netlist run would
+  // otherwise carry the unknown power-up state into the FCS bytes.
+  always_ff @(posedge stage1_clk) begin
+    if (reset) begin
+      stage1_crc <= INITIAL;
+    end else begin
+      stage1_crc <= loop_next;
+    end
+  end
 
   always_ff @(posedge stage1_clk) begin
     stage1_data  <= word_data;
@@ -155,7 +166,6 @@ module fcs_unit (
     stage1_err   <= word_err;
     stage1_empty <= word_empty;
     stage1_split <= word_split;
-    stage1_crc   <= loop_next;
 
     // One-hot retreat selects for stages 2 and 3
     stage1_select_low  <= 4'b0001 << word_empty[1:0];
