@@ -72,7 +72,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_3_resized.odb flow/detail_place.tcl $(PLACE_TCL
 # Checks
 # ============================================================================
 function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(BUILD)/3_2_gpl.odb
 	$(SIGNOFF) --early $(BUILD)/3_2_gpl.odb --out build/signoff/early
