@@ -12,12 +12,19 @@ platform = os.environ["PLATFORM_DIR"]
 build = os.environ["BUILD"]
 design = os.environ["DESIGN"]
 
-# The technology's layer map, with its LEF found by absolute path so that the
-# vias resolve wherever the DEF lies
+# The technology's layer map, with the LEFs found by absolute path so that the
+# vias resolve wherever the DEF lies. The cell and macro LEFs give the sizes
+# that place flipped and rotated instances where the database has them.
 technology = db.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.environ["TECH_LEF"]]
+lefs = [os.environ["TECH_LEF"], *os.environ["CELL_LEFS"].split(), *os.environ["MACRO_LEFS"].split()]
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+# Joined paths lose short end segments of some M2 wires, so each segment
+# stays a shape of its own
+options.lefdef_config.joined_paths = False
 options.lefdef_config.macro_layout_files = []
 
 layout = db.Layout()

@@ -18,6 +18,16 @@ view = lay.LayoutView()
 view.load_layout(source, True)
 view.load_layer_props(f"{platform}/KLayout/asap7.lyp")
 view.max_hier()
+
+# Signal layers M3, M4 and M7 only; the cell layers, fill and straps
+# would cover everything else
+shown = {30, 40, 70}
+layers = view.begin_layers()
+while not layers.at_end():
+    props = layers.current()
+    props.visible = props.source_layer in shown
+    view.set_layer_properties(layers, props)
+    layers.next()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
