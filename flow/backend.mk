@@ -59,9 +59,24 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
 # ============================================================================
 # Project checks on the final layout
 # ============================================================================
-checks: $(BUILD)/6_final.gds
+# Each check runs on its own, so that one failure does not hide the others
+CHECKS = check_clock_skew check_vt_mix check_scan_flush check_x check_final_floorplan
+.PHONY: $(CHECKS)
+
+checks:
+	$(MAKE) -k $(CHECKS)
+
+check_clock_skew: $(BUILD)/6_final.odb
 	$(call stage,check_clock_skew,$(OPENROAD) scripts/clock_skew.tcl)
+
+check_vt_mix: $(BUILD)/6_final.odb
 	$(call stage,check_vt_mix,python3 scripts/vt_mix.py $(BUILD)/6_final.v)
+
+check_scan_flush: $(BUILD)/6_final.odb
 	$(call stage,check_scan_flush,python3 scripts/scan_flush.py $(BUILD)/6_final.v)
+
+check_x: $(BUILD)/6_final.odb
 	$(call stage,check_x,python3 scripts/x_check.py $(BUILD)/6_final.v)
-	$(PYROAD) scripts/check_floorplan.py $(BUILD)/6_final.odb
+
+check_final_floorplan: $(BUILD)/6_final.odb
+	$(call stage,check_final_floorplan,$(PYROAD) scripts/check_floorplan.py $(BUILD)/6_final.odb --after-repair)

@@ -26,6 +26,7 @@ export MACRO_LIBS   = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # LVT first: it gives the flops, ties and clock buffers
 export VT_TAGS      = LVT SLVT
+export SLVT_LIMIT_PCT = 32
 cell_libs = $(foreach vt,$(VT_TAGS), \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

@@ -27,9 +27,11 @@ source flow/report_figures.tcl
 set block [ord::get_db_block]
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Extraction drops the router's patches, so an unrepaired database is the
+# routed one, copied as it was written
 if {$worst_setup >= 0 && $worst_hold >= $::env(HOLD_MARGIN)} {
     puts "Nothing to repair"
-    write_db $::env(BUILD)/5_3_eco.odb
+    file copy -force $::env(BUILD)/5_route.odb $::env(BUILD)/5_3_eco.odb
     exit
 }
 
@@ -108,7 +110,7 @@ detailed_route -output_drc $::env(BUILD)/reports/5_3_eco_drc.rpt -droute_end_ite
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+write_db $::env(BUILD)/5_3_eco.odb
 
 extract $::env(BUILD)/5_3_eco.spef
 source flow/report_figures.tcl
-write_db $::env(BUILD)/5_3_eco.odb

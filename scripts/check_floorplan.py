@@ -88,7 +88,9 @@ def area(inst):
 
 # Outline and utilisation: cells, taps and macros over the core
 core_area = core.dx() * core.dy() / dbu / dbu
-used = sum(area(inst) for inst in insts)
+# Fill and decap cells of the final layout are not counted, as in the placed one
+filling = re.compile(r"(FILLER|DECAP)")
+used = sum(area(inst) for inst in insts if not filling.match(inst.getMaster().getName()))
 utilisation = 100 * used / core_area
 tolerance = float(settings["UTILISATION_TOL"])
 if after_repair:
