@@ -1,0 +1,26 @@
+.. ============================================================================
+.. runs.rst : table of the runs of hdlc_mapper
+.. ============================================================================
+
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup is the
+worst slack at SS and hold the worst at SS or FF, both with 5% OCV and the
+specification's uncertainty. Area is the standard-cell area without fill.
+
+.. table:: Runs of the base revision
+
+   =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
+   Run    RTL       Stage reached   Setup WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC         Area (um2)
+   =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
+   r01    666c05a   synthesis       -               -         -          -         -           3,816 (E = 16), 3,726 (12)
+   r03    666c05a   placement       +16.1           0         -          -         -           4,181 at scan-twin size
+   r04    666c05a   GDS, sign-off   +28.4           0         -65.5      0         3,000 (a)   4,883
+   =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
+
+(a) Router markers of the routing check, caused by patches dropped in the ECO
+stage (r04). The detailed router itself ended with none.
+
+The bench runs of r02 and the mutant draw of r05 are function runs and have
+no layout figures.
