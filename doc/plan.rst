@@ -242,18 +242,19 @@ in the bit order of the logic they feed.
 6.3 Derived sizes
 -----------------
 
-The base netlist places to 4,181 um2 of cells at their scan-twin size and 112
-um2 of taps, beside 4,284 um2 of macros. At 44% this needs a core of 19,492
-um2, which at 1.5:1 gives the outline below.
+The frozen base netlist (29,380 cells at synthesis) places to about 4,200
+um2 of cells at their scan-twin size and 112 um2 of taps, beside 4,284 um2 of
+macros. At 44% this needs a core of 19,584 um2, which at 1.5:1 gives the
+outline below. It was fixed at RTL freeze (section 8.3).
 
-.. table:: Outline of the base revision
+.. table:: Outline of both revisions
 
    ==========  ==============================================
    Item        Value
    ==========  ==============================================
-   Die         175.392 x 118.260 um
-   Core        171.072 x 113.940 um at (2.16, 2.16)
-   Rows        1,620 half rows, each with a tap
+   Die         175.392 x 118.800 um
+   Core        171.072 x 114.480 um at (2.16, 2.16)
+   Base        43.88% at global placement, 44.65% placed
    ==========  ==============================================
 
 The zone widths follow from the macros, their halos and channels, and the
@@ -288,10 +289,10 @@ output pipeline needs little area.
    ``u_front.u_ingress_store.g_data[2]``     R0      40.176, 0.000       west
    ``u_front.u_ingress_store.g_data[3]``     MX      40.176, 44.040      west
    ``u_front.u_ingress_store.u_side_ram``    MY      59.184, 22.032      east
-   ``u_elastic_store.g_bank[0].g_half[0]``   MY      121.392, 22.416     east
-   ``u_elastic_store.g_bank[0].g_half[1]``   R180    121.392, 58.056     east
-   ``u_elastic_store.g_bank[1].g_half[0]``   R0      146.880, 22.416     west
-   ``u_elastic_store.g_bank[1].g_half[1]``   MX      146.880, 58.056     west
+   ``u_elastic_store.g_bank[0].g_half[0]``   MY      121.392, 22.704     east
+   ``u_elastic_store.g_bank[0].g_half[1]``   R180    121.392, 58.344     east
+   ``u_elastic_store.g_bank[1].g_half[0]``   R0      146.880, 22.704     west
+   ``u_elastic_store.g_bank[1].g_half[1]``   MX      146.880, 58.344     west
    ========================================  ======  ==================  =========
 
 The upper macro of each column is flipped, so that the address pins of the
@@ -353,3 +354,12 @@ is corrected to about 32,000 placed instances before the clock tree, or
 about 34,000 with the tree and hold buffers. The design is neither padded nor
 cut to reach the estimate. The final revision is expected to add about 8% of
 logic to this base.
+
+8.3 RTL freeze
+--------------
+
+The RTL was frozen after the first full pass, with the RTL of commit 7b50880
+(declared in the commit that adds this section). The outline was fixed then
+from the base netlist placed at 44% and is kept by the final revision, which
+must fit it at 48% or below. After freeze an RTL change needs a reason from a
+report, a review or a failing test.

@@ -60,8 +60,9 @@ export TIE_LOW            = TIELOx1_ASAP7_75t_L L
 export ASPECT_RATIO       = 1.5
 export UTILISATION_PCT    = 44
 export UTILISATION_TOL    = 0.5
-# Frozen outline as "width height" of the core in um, empty to size it from the netlist
-export CORE_SIZE         ?=
+# Frozen outline as "width height" of the core in um, fixed at RTL freeze
+# from the base netlist placed at 44%, and kept by the final revision
+export CORE_SIZE         ?= 171.072 114.480
 export CORE_MARGIN        = 2.16
 export MACRO_HALO         = 2.0
 

@@ -21,10 +21,6 @@ options = technology.load_layout_options
 lefs = [os.environ["TECH_LEF"], *os.environ["CELL_LEFS"].split(), *os.environ["MACRO_LEFS"].split()]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
-
-# Joined paths lose short end segments of some M2 wires, so each segment
-# stays a shape of its own
-options.lefdef_config.joined_paths = False
 options.lefdef_config.macro_layout_files = []
 
 layout = db.Layout()

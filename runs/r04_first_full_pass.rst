@@ -108,3 +108,14 @@ Own checks
 The floorplan check traces chains from the scan inputs through buffers and
 scan flops only, and the hold buffers of the final layout stop it. The scan
 flush, which simulates the chains, passes.
+
+Review findings R10 and R11
+---------------------------
+
+The nine macros fit the outline as planned and pass the macros check (R10).
+Every one of the 914 signal inputs of the macros is driven, in the final
+netlist, by an inverter after its falling-edge flop (590), a fan-out buffer
+of a shared address or enable (68) or a tie cell (256): none has a hold
+buffer, and hold at FF passes on all of them (R11). The 13 macro clock pins
+arrive at 213 to 230 ps, inside the register-leaf spread, and the own clock
+script counts them in its skew.

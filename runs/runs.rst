@@ -17,6 +17,7 @@ specification's uncertainty. Area is the standard-cell area without fill.
    r01    666c05a   synthesis       -               -         -          -         -           3,816 (E = 16), 3,726 (12)
    r03    666c05a   placement       +16.1           0         -          -         -           4,181 at scan-twin size
    r04    666c05a   GDS, sign-off   +28.4           0         -65.5      0         3,000 (a)   4,883
+   r06    7b50880   GDS, sign-off   +25.7           0         +2.9       0         0           4,796
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
 
 (a) Router markers of the routing check, caused by patches dropped in the ECO

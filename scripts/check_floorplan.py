@@ -309,8 +309,26 @@ for inst in scan_flops:
     drivers = [iterm for iterm in scan_input.getITerms() if iterm.isOutputSignal()]
     if drivers and drivers[0].getInst().getMaster().getName().startswith(("SDF", "DLL", "BUF", "INV")):
         stitched.append(inst)
-chains = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[") and bterm.getNet()
-          and any(iterm.getMTerm().getName() == "SI" for iterm in bterm.getNet().getITerms())]
+
+
+# A scan input may reach its first flop through port and hold buffers
+def reaches_scan_input(net, depth=12):
+    for _ in range(depth):
+        if net is None:
+            return False
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if any(iterm.getMTerm().getName() == "SI" for iterm in loads):
+            return True
+        buffers = [iterm.getInst() for iterm in loads
+                   if iterm.getInst().getMaster().getName().startswith(("BUF", "HB"))]
+        if len(buffers) != 1:
+            return False
+        net = next((iterm.getNet() for iterm in buffers[0].getITerms() if iterm.isOutputSignal()), None)
+    return False
+
+
+chains = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")
+          and reaches_scan_input(bterm.getNet())]
 detail = f"{len(scan_flops)} scan flops, {len(plain)} plain"
 if stitched or chains:
     if len(chains) != 8:

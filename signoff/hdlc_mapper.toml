@@ -26,6 +26,20 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ============================================================================
+# Scan ports in functional mode
+# ============================================================================
+# The chains are idle in func, and the specification budgets the scan ports
+# only in shift. They keep a budget of the whole cycle in func so that they
+# stay timed and their inputs get hold repair.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ============================================================================
 # Macros: kit abstracts and Liberty, the team's models
 # ============================================================================
 [[macro]]

@@ -10,64 +10,60 @@ built flat in ASAP7 at 1.125 GHz, with nine SRAM macros, in an outline of
 
 ![Routed base revision, M3, M4 and M7](doc/layout.png)
 
-The picture shows the routed base revision (run r04): the ingress macros in
-two facing columns and the sideband macro at the west, the elastic-store
-register files in two facing columns at the centre east, and the M7 strap
-pairs between the six reserved M7 bands.
+The picture shows the routed base revision (run r06), drawn from its GDS by
+`scripts/layout_picture.py`: the ingress macros in two facing columns and the
+sideband macro at the west, the elastic-store register files in two facing
+columns at the centre east, and the M7 strap pairs between the six reserved
+M7 bands.
 
 ## Status
 
-The base revision is **not signed off**. Its RTL, testbench, constraints and
-flow are complete, and the base has been taken to GDS and through every
-check of `signoff` once (run r04). The misses of that pass stand in
-`signoff/pending` with their figures and causes. The final revision, with the
-control-frame inserter, is not built yet, and RTL freeze is not declared.
+The base revision is **not signed off**. Its RTL is frozen (plan, section
+8.3), with the outline fixed at 175.392 x 118.800 um. The base has been taken
+to GDS and through every check of `signoff` in one run (r06): 23 checks pass,
+among them bench, coverage, mutants, gate simulation, equivalence, crossings,
+slack in both modes at SS, TT and FF, routing, DRC and LVS. The misses stand
+in `signoff/pending` with their figures. The final revision, with the
+control-frame inserter, is not built yet.
 
-What is closed:
+Open items of r06:
 
-- The full-size RTL at `ESCAPE_SLOTS` = 16 passes all twelve runs of the
-  top-level bench, coverage (97.9% of lines, 97.0% of branches), mutants
-  (28 of 30, 17 of 20 in control logic) and gate simulation on both netlists.
-- Equivalence, structure, crossings, placement, macros, grid, power, clocks,
-  electrical rules and the constraint checks pass on the routed base.
-- Setup at SS is met after extraction, +28.4 ps.
-
-What is open, each with its cause in the run record:
-
-- Hold on three scan inputs (-65.5 ps), repaired in the flow since.
-- Static IR drop of 3.49% against 3%, over the elastic-store register files.
-- Three short M2 wires missing from the streamed GDS (lvs).
-- Router markers from patches dropped by the ECO stage, fixed in the flow
-  since. DRC has not finished on this pass.
-- The clock tree's insertion delay (317.6 ps) and skew (149.1 ps) against the
-  plan's 300 ps and 40 ps.
-- The `rtl` check, because the netlist of the pass predates the reset of the
-  FCS unit's CRC register, which the four-state check asked for.
+- `rtl`: 308 stuffer registers that the check does not pair with the RTL.
+  Equivalence with the synthesized netlist and gate simulation pass.
+- `ir`: static drop of 3.48% (VSS) and 3.50% (VDD) against 3%, over the
+  elastic-store register files.
+- `clocks`: the odu_data port flops arrive 50.1 ps before the mean of the
+  port registers, against 44.4 ps.
+- `electrical`: four reset-synchronizer pins at 582 ps of slew against 320 ps.
+- `sdc`: the scan ports had no budget in `func`. The configuration now gives
+  them the whole cycle, and this check has not been run again on r06.
+- The plan's clock-tree budget: insertion 309.9 ps and skew 122.1 ps against
+  300 ps and 40 ps.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure. Figures of r04 come from the RTL of commit 666c05a with
-the layout stages of commit 591431d, and the bench figures from commit
-db76add.
+measured figure. The r06 figures come from the RTL of commit 7b50880 and the
+flow of commit e005081, and the bench figures from the same RTL.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +28.4 ps worst slack | r04 |
-| Hold at SS and FF, 8 ps | >= 0 | -65.5 ps (3 scan inputs), open | r04 |
-| `clk_cfg` | 200 MHz, asynchronous | met, crossings bounded and checked | r04 |
-| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF | r04 |
-| Port budgets | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns | in the SDC, sdc and clocks checks pass | r04 |
-| Utilisation, base | 44% | 44.0% at global placement, 47.6% after tree and repair | r03, r04 |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +25.7 ps worst slack | r06 |
+| Hold at SS and FF, 8 ps | >= 0 | +2.9 ps worst, both modes | r06 |
+| `clk_cfg` | 200 MHz, asynchronous | met, crossings bounded and checked | r06 |
+| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF | r06 |
+| Port budgets | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns | in the SDC; port skew 50.1 ps against 44.4 ps, open | r06 |
+| Utilisation, base | 44% | 43.88% at global placement, 46.93% after tree and repair | r06 |
 | Utilisation, final | <= 48% | not built | - |
-| Vt mix | SLVT <= 32% of cells | 6.9% | r04 |
-| Static IR drop | <= 3% per rail | VSS 3.49%, VDD 3.47%, open | r04 |
-| Ingress throughput | 1,000 words per kcycle | 1,000 | bench |
-| Mapped latency | <= 7 cycles | 6 | bench |
-| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 317.6 ps, 149.1 ps, open | r04 |
-| Size | about 50,000 placed instances | 33,156 cells and 3,837 taps, estimate corrected | r01, r04 |
-| Scan | full scan, 8 chains | 8 chains, flush passes | r04 |
-| DRC, LVS | kit deck, no class beyond a stock block | lvs: 3 wires, drc not finished, open | r04 |
+| Vt mix | SLVT <= 32% of cells | 7.4% | r06 |
+| Static IR drop | <= 3% per rail | VSS 3.48%, VDD 3.50%, open | r06 |
+| Ingress throughput | 1,000 words per kcycle | 1,000 | r06 |
+| Mapped latency | <= 7 cycles | 6 | r06 |
+| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 309.9 ps, 122.1 ps, open | r06 |
+| Size | about 50,000 placed instances (estimate) | 32,011 cells and 3,848 taps, estimate corrected | r01, r06 |
+| Scan | full scan, 8 chains | 8 chains, flush passes | r06 |
+| DRC, LVS | kit deck, no class beyond a stock block | both pass | r06 |
+| Power | - | 90.4 mW on the workload | r06 |
 
 ## Use
 
@@ -82,7 +78,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`,
 the flow through global placement, `signoff run --early` on the placed
-database, and the floorplan check, in about 15 minutes. `make` builds the
+database, and the floorplan check, in about 17 minutes. `make` builds the
 base through placement into `build/base/`, `make finish` continues to the
 GDS, and `make signoff` runs every check of `signoff` and the project's own
 checks on the result. The unit testbenches run with
