@@ -204,6 +204,9 @@ The figure left for the block is the period less the port delay and the setup
 uncertainty. It carries the port's buffer, the wire to the port flop and the
 flop's setup or clock-to-output time.
 
+The block is one hardened level with no partition inside it, so its own
+timing is already flat, and no separate flat timing across levels applies.
+
 6. Floorplan
 ============
 

@@ -36,7 +36,9 @@ Open items of r06:
   port registers, against 44.4 ps.
 - `electrical`: four reset-synchronizer pins at 582 ps of slew against 320 ps.
 - `sdc`: the scan ports had no budget in `func`. The configuration now gives
-  them the whole cycle, and this check has not been run again on r06.
+  them the whole cycle, which the early check passes. Run again on r06, the
+  check reads the SDC's 0 ps against the mean arrival after the tree as just
+  below that budget.
 - The plan's clock-tree budget: insertion 309.9 ps and skew 122.1 ps against
   300 ps and 40 ps.
 
