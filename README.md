@@ -80,7 +80,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`,
 the flow through global placement, `signoff run --early` on the placed
-database, and the floorplan check, in about 17 minutes. `make` builds the
+database, and the floorplan check, in 12 to 17 minutes. `make` builds the
 base through placement into `build/base/`, `make finish` continues to the
 GDS, and `make signoff` runs every check of `signoff` and the project's own
 checks on the result. The unit testbenches run with
