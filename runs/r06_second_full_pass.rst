@@ -82,3 +82,13 @@ The floorplan check first traced chains only from a scan input straight into
 a scan flop, and found none on the final layout, where port and hold buffers
 stand between. It now follows buffers, and it fails on a copy of the final
 database with one scan input cut (7 chains, not 8).
+
+Each own check was seen to fail once on a bad input, prepared outside the
+repository: the clock script on a small test layout with 6 of its macro
+clock pins left off the tree, the Vt-mix check on a netlist with every cell
+made SLVT (100%), the scan flush on a netlist with one flop's scan enable tied
+low (202 errors) and with one scan input opened (chain 4 broken), the
+four-state run on a netlist with an X planted on the in_ready flop and on the
+first pass's own netlist, and the floorplan check item by item on database
+copies with a moved pin, a turned macro, a zeroed halo, a removed M7 band and
+a flop swapped back.
