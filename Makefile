@@ -7,13 +7,16 @@ include flow/config.mk
 export FLOW_DIR = flow
 export SDC_FILE = constraints/func.sdc
 
+include flow/stamps.mk
+
 OPENROAD = openroad -no_init -no_splash -exit
 PYROAD   = openroad -python -no_splash -exit
 SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(THREADS)
 LOGS     = $(BUILD)/logs
-RTL      = $(shell python3 -c "import glob, json; print(' '.join(f for p in json.load(open('$(DESIGN_JSON)'))['files'] for f in glob.glob(p)))" 2>/dev/null)
+RTL     := $(shell python3 -c "import glob, json; print(' '.join(f for p in json.load(open('$(DESIGN_JSON)'))['files'] for f in glob.glob(p)))" 2>/dev/null)
 
-# Each stage logs to its own file and adds its wall time to the runtime table
+# Each stage logs to its own file, adds its wall time to the runtime table
+# and records the inputs it was built from
 define stage
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@echo "$(1)"
@@ -23,6 +26,7 @@ define stage
 	else \
 		tail -20 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; \
 	fi
+	@$(call record,$(1))
 endef
 
 .DEFAULT_GOAL := place
@@ -37,35 +41,45 @@ floorplan: $(BUILD)/2_floorplan.odb
 global_place: $(BUILD)/3_2_gpl.odb
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/1_synth.v: $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/config.mk
+# Sources of each stage, with the scripts that it sources
+SOURCES_1_synth = flow/synth.tcl flow/cell_counts.py $(DESIGN_JSON) $(sort $(RTL))
+$(BUILD)/1_synth.v: $(call inputs,1_synth)
 	$(call stage,1_synth,env TMPDIR=/tmp yosys -c flow/synth.tcl)
 	@python3 flow/cell_counts.py $(BUILD)/reports/1_synth_stat.json $(MACRO_LIBS) > $(BUILD)/reports/1_synth_counts.rpt
 	@cat $(BUILD)/reports/1_synth_counts.rpt
 
-$(BUILD)/2_1_netlist.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/libs.tcl flow/config.mk
+SOURCES_2_1_netlist = flow/floorplan.tcl flow/libs.tcl
+$(BUILD)/2_1_netlist.odb: $(BUILD)/1_synth.v $(call inputs,2_1_netlist)
 	$(call stage,2_1_netlist,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_netlist.odb flow/floorplan.py flow/config.mk
+SOURCES_2_2_macros = flow/floorplan.py
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_netlist.odb $(call inputs,2_2_macros)
 	$(call stage,2_2_macros,$(PYROAD) flow/floorplan.py)
 
-$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.py flow/config.mk
+SOURCES_2_3_pins = flow/pins.py
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb $(call inputs,2_3_pins)
 	$(call stage,2_3_pins,$(PYROAD) flow/pins.py)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_3_pins.odb flow/pdn.tcl flow/config.mk
+SOURCES_2_4_pdn = flow/pdn.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_3_pins.odb $(call inputs,2_4_pdn)
 	$(call stage,2_4_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/3_1_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.py flow/config.mk
+SOURCES_3_1_scan = flow/scan_swap.py
+$(BUILD)/3_1_scan.odb: $(BUILD)/2_floorplan.odb $(call inputs,3_1_scan)
 	$(call stage,3_1_scan,$(PYROAD) flow/scan_swap.py)
 
-PLACE_TCL = flow/libs.tcl flow/constraints.tcl flow/supply.tcl flow/report.tcl flow/config.mk $(SDC_FILE)
+PLACE_SOURCES = flow/libs.tcl flow/constraints.tcl flow/report.tcl $(SDC_FILE)
 
-$(BUILD)/3_2_gpl.odb: $(BUILD)/3_1_scan.odb flow/place.tcl $(PLACE_TCL)
+SOURCES_3_2_gpl = flow/place.tcl flow/supply.tcl $(PLACE_SOURCES)
+$(BUILD)/3_2_gpl.odb: $(BUILD)/3_1_scan.odb $(call inputs,3_2_gpl)
 	$(call stage,3_2_gpl,env STAGE=3_2_gpl $(OPENROAD) flow/place.tcl)
 
-$(BUILD)/3_3_resized.odb: $(BUILD)/3_2_gpl.odb flow/resize.tcl $(PLACE_TCL)
+SOURCES_3_3_resized = flow/resize.tcl flow/supply.tcl $(PLACE_SOURCES)
+$(BUILD)/3_3_resized.odb: $(BUILD)/3_2_gpl.odb $(call inputs,3_3_resized)
 	$(call stage,3_3_resized,env STAGE=3_3_resized $(OPENROAD) flow/resize.tcl)
 
-$(BUILD)/3_place.odb: $(BUILD)/3_3_resized.odb flow/detail_place.tcl $(PLACE_TCL)
+SOURCES_3_4_detail = flow/detail_place.tcl $(PLACE_SOURCES)
+$(BUILD)/3_place.odb: $(BUILD)/3_3_resized.odb $(call inputs,3_4_detail)
 	$(call stage,3_4_detail,env STAGE=3_place $(OPENROAD) flow/detail_place.tcl)
 
 # ============================================================================
@@ -95,6 +109,7 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include flow/views.mk
 
 # ============================================================================
 # Sign-off of the base revision: every check of signoff, then the own checks

@@ -35,25 +35,38 @@ route:  $(BUILD)/5_route.odb
 eco:    $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/6_final.gds
 
-$(BUILD)/3_5_stitch.odb: $(BUILD)/3_place.odb flow/scan_stitch.py
+SOURCES_3_5_stitch = flow/scan_stitch.py
+$(BUILD)/3_5_stitch.odb: $(BUILD)/3_place.odb $(call inputs,3_5_stitch)
 	$(call stage,3_5_stitch,env SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_REPORT=$(BUILD)/reports/scan_chains.txt $(PYROAD) flow/scan_stitch.py)
 
-$(BUILD)/4_1_cts.odb: $(BUILD)/3_5_stitch.odb flow/cts.tcl $(SDC_FILE)
+TIMING_SOURCES = flow/libs.tcl flow/constraints.tcl flow/report_figures.tcl $(SDC_FILE)
+
+SOURCES_4_1_cts = flow/cts.tcl flow/constraints.tcl $(SDC_FILE)
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_5_stitch.odb $(call inputs,4_1_cts)
 	$(call stage,4_1_cts,env STAGE=4_1_cts $(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl
+SOURCES_4_2_cts_repair = flow/cts_repair.tcl $(TIMING_SOURCES)
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb $(call inputs,4_2_cts_repair)
 	$(call stage,4_2_cts_repair,env STAGE=4_cts $(OPENROAD) flow/cts_repair.tcl)
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl
+SOURCES_5_route = flow/route.tcl $(TIMING_SOURCES)
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(call inputs,5_route)
 	$(call stage,5_route,env STAGE=5_route $(OPENROAD) flow/route.tcl)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl
+# With nothing to repair, the routed database is copied, and the copy keeps
+# its date cut to the whole second, older than the original. It is touched
+# so that the ECO is not redone.
+SOURCES_5_3_eco = flow/eco.tcl $(TIMING_SOURCES)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(call inputs,5_3_eco)
 	$(call stage,5_3_eco,env STAGE=5_3_eco $(OPENROAD) flow/eco.tcl)
+	@touch $@
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl
+SOURCES_6_1_finish = flow/finish.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call inputs,6_1_finish)
 	$(call stage,6_1_finish,$(OPENROAD) flow/finish.tcl)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
+SOURCES_6_2_gds = flow/stream_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(call inputs,6_2_gds)
 	$(call stage,6_2_gds,$(PYTHON_EXE) flow/stream_gds.py)
 
 # ============================================================================
