@@ -14,7 +14,10 @@ frames them in HDLC with an FCS-32, escapes flag and control-escape octets,
 and maps the stuffed octet stream into the OPU4 payload under GMP for the ODU
 framer at its east edge. Configuration and counters are reached through a
 four-phase register port on its own clock. This document gives what is seen at
-the ports and registers, fully enough to verify the block from it.
+the ports and registers, fully enough to verify the block from it. The final
+revision adds a control-frame inserter (section 9), which also changes the few
+base statements listed in section 9.10. Everything else applies to both
+revisions.
 
 Bits 8i+7 to 8i of every data word are byte i, and byte 0 is the first byte on
 the line. Within a byte, bit 7 is sent first.
@@ -304,7 +307,8 @@ start in the first ``clk_cfg`` cycle after either reset ends.
 Registers are 32 bits wide at word addresses. Unused bits read as zero and
 ignore writes. An address not in the table reads zero and ignores writes.
 Addresses 0x20 to 0x3F are kept for the control-frame inserter of the final
-revision, and in the base revision they read zero and ignore writes.
+revision, and in the base revision they read zero and ignore writes. Section
+9.2 gives them for the final revision.
 
 .. table:: Registers
 
@@ -348,6 +352,7 @@ resource in the same ``clk_core`` cycle.
    Requests in one cycle                             Outcome
    ================================================  =============================================
    Counter write and counter increment               The counter reads zero, the increment is lost
+   Counter read and counter increment                Either value may be returned
    Shadowed-register write and the sample point      The pending set takes the old value, the new
                                                      one is taken at the next sample point
    Shadowed-register write and a frame start         The write is held, and section 5.6 applies
@@ -355,6 +360,45 @@ resource in the same ``clk_core`` cycle.
    elastic store while a word is being written       written is sent at the next data position
    Read of ``STATUS`` and a change of the fill       Either value may be returned
    ================================================  =============================================
+
+The final revision adds the cases below, in which the terms are those of
+section 9.
+
+.. table:: Outcome of simultaneous requests, final revision only
+
+   ================================================  =============================================
+   Requests in one cycle                             Outcome
+   ================================================  =============================================
+   Start of a client packet and a requested          The control frame starts. The client packet
+   control frame                                     waits at the head of the ingress store
+   Start of a client packet and a requested          Neither starts
+   control frame that cannot start
+   Last word of an open client packet and a          The client word is issued. The control frame
+   requested control frame                           starts in the next cycle at the earliest
+   Write to 0x20 to 0x3F and a control frame         The write is held and performed in the cycle
+   occupying the issue stage                         after the frame's last cycle there. The
+                                                     frame is sent with the old contents
+   Write to 0x20 to 0x3F and the start of a          The write is performed and the frame does
+   requested control frame                           not start in that cycle. It starts later
+                                                     with the new buffer and ``LENGTH``, unless
+                                                     the write cleared ``ENABLE``
+   Write setting ``ENABLE`` and the start of a       The client packet starts. No control frame
+   client packet                                     is requested in the write's cycle
+   Write clearing ``ENABLE`` and the first cycle     No control frame starts, and the request is
+   of a request                                      withdrawn
+   Read of ``CONTROL_STATUS`` and a change of        Either value may be returned
+   ``REQUESTED``
+   ================================================  =============================================
+
+``CONTROL_FRAMES`` follows the first table's rows for a counter, as every
+counter does. A write of ``CONTROL_INTERVAL`` never meets a load of the
+interval timer, because loads happen only on a write of ``CONTROL_CONFIG`` or
+while writes are held.
+
+An access in progress when the core resets is performed after the reset, on
+the registers as the reset left them (section 6.2). A write of
+``CONTROL_CONFIG`` with ``ENABLE`` set that is in flight across a core reset
+therefore finds ``CORE_RESET`` set and leaves ``ENABLE`` clear (section 9.6).
 
 8. Throughput and Latency
 =========================
@@ -371,3 +415,377 @@ The table gives the rates that the block sustains.
    Answers to the framer                                1 per cycle
    Request to answer                                    6 cycles, fixed
    ===================================================  ===========================================
+
+In the final revision these rates hold with the control-frame inserter
+disabled. Section 9.7 gives its cost when it is enabled.
+
+
+9. Control-Frame Inserter (Final Revision)
+==========================================
+
+This section applies to the final revision only. The base revision has no
+inserter, and its addresses 0x20 to 0x3F read zero and ignore writes.
+
+9.1 Control frame
+-----------------
+
+The inserter holds one control frame of L bytes, 2 to 64, in the 16
+write-only registers ``CONTROL_DATA_0`` to ``CONTROL_DATA_15``. While
+``ENABLE`` is set it sends the frame between client frames, once per interval
+(section 9.3). From the FCS unit onwards a control frame takes the path of a
+client packet, so it is framed, escaped, scrambled and mapped as sections 4
+and 5 give, with the frame's bytes as the packet's bytes and an FCS that is
+never inverted. A receiver can tell a control frame from a client frame only
+by its contents.
+
+Byte b of the frame is bits 8(b mod 4) + 7 to 8(b mod 4) of
+``CONTROL_DATA_n`` with n = floor(b / 4), and byte 0 is sent first. L is the
+``LENGTH`` field plus one, and a field of 0 is taken as 1. A ``LENGTH`` of 0
+therefore reads back as 0 and sends 2 bytes, which with the FCS give 6
+octets, the shortest frame of PPP in HDLC-like framing with the 32-bit FCS.
+Buffer bytes from L upwards are not sent.
+
+The frame enters the FCS unit as W = ceil(L / 16) words in the format of
+section 3.1. Word w holds ``CONTROL_DATA_(4w + j)`` in bits 32j + 31 to 32j for
+j = 0 to 3, the first word is marked as the start and the last as the end.
+The last word holds r = L - 16(W - 1) bytes, and its 16 - r empty bytes enter
+as zeros.
+
+9.2 Registers
+-------------
+
+The inserter has the registers below. The access codes and the counter rules
+are those of section 6.3, with two more. WO marks a write-only register, which
+reads zero. W1C marks a bit that a write of 1 clears and a write of 0 leaves
+as it is. Addresses 0x34 to 0x3F read zero and ignore writes.
+
+.. table:: Registers of the inserter
+
+   ============  =====================  =======  ==========  ==============================================
+   Address       Name                   Access   Reset       Contents
+   ============  =====================  =======  ==========  ==============================================
+   0x20 to 0x2F  ``CONTROL_DATA_n``     WO       0x00000000  Frame bytes 4n to 4n + 3 at address 0x20 + n,
+                                                             byte 4n in bits 7 to 0. A write clears
+                                                             ``ENABLE``
+   0x30          ``CONTROL_CONFIG``     RW       0x00003F00  Bit 0 ``ENABLE``, bits 13 to 8 ``LENGTH``,
+                                                             frame bytes less one
+   0x31          ``CONTROL_INTERVAL``   RW       0x00112A88  Bits 31 to 0, ``clk_core`` cycles between
+                                                             control frames (reset value 1,125,000)
+   0x32          ``CONTROL_STATUS``     RO, W1C  0x00000002  Bit 0 ``REQUESTED`` (RO), a control frame is
+                                                             requested and has not started. Bit 1
+                                                             ``CORE_RESET`` (W1C), set by a core reset
+   0x33          ``CONTROL_FRAMES``     RW, C    0           Control frames sent
+   ============  =====================  =======  ==========  ==============================================
+
+``CONTROL_FRAMES`` counts a control frame when its last word leaves the FCS
+unit. ``CORE_RESET`` is set by every core reset, the one at power-up included,
+and stays set until a write of 1 to bit 1 of ``CONTROL_STATUS``. While it is
+set, no write can set ``ENABLE`` (section 9.5), so ``ENABLE`` and
+``CORE_RESET`` are never both set.
+
+9.3 Interval
+------------
+
+The interval timer counts ``clk_core`` cycles. It is loaded with
+``CONTROL_INTERVAL`` (I below) in the cycle in which a write sets ``ENABLE``
+from 0 to 1, and in the last cycle in which a control frame occupies the issue
+stage (section 9.4). After a load in cycle t a control frame is requested from
+cycle t + I + 1 onwards, until it starts or ``ENABLE`` is cleared. No frame is
+requested in the cycle of the write that sets ``ENABLE``, even with I at 0, so
+a client packet can start in that cycle.
+
+A requested frame starts in the first cycle that meets the conditions of
+section 9.4. With no client packet open and 32 free words in the elastic
+store, the only delay is a write to 0x20 to 0x3F that leaves ``ENABLE`` set
+and is performed in the first cycle of the request, which moves the start to
+the next cycle. The register port has one access in flight at a time, so at
+most one cycle is lost this way, and the number of cycles between the last
+issue-stage cycle of a frame and the start of the next is
+
+   I <= gap <= I + 1,
+
+with gap = I when no write meets the start. A frame of N issue-stage cycles
+(section 9.4) thus starts every I + N to I + N + 1 cycles. An open client
+packet, a missing credit or the empty cycle behind a split client word raise
+the upper bound by the cycles they take. The next frame is then late by as
+long, because the timer starts again only when a frame has left the issue
+stage and at most one frame is requested at a time. A write of
+``CONTROL_INTERVAL`` takes effect at the next load. With I at 0, control
+frames follow each other with no gap, and no client packet starts while
+``ENABLE`` is set other than one that starts in the cycle of the enabling
+write.
+
+9.4 Arbitration
+---------------
+
+Client and control words enter the FCS unit through one issue stage, which
+takes at most one word per cycle. A word that is sent to the stuffer as two
+halves leaves the stage empty in the following cycle (hdlc_mapper Transmit
+Mapper: Plan, section 2.2). A client packet starts in the cycle in which its
+first word is issued, and is open from that cycle up to and including the
+cycle in which its last word is issued. A requested control frame starts in
+the first cycle in which all of these hold:
+
+* no client packet is open,
+* the stage is not empty behind a client word sent as two halves,
+* the elastic store has at least 32 free words in the count that the ingress
+  credit uses (hdlc_mapper Transmit Mapper: Plan, section 2.4),
+* no write to 0x20 to 0x3F is performed in that cycle.
+
+In the cycle in which an open client packet issues its last word, neither
+another client packet nor a control frame can start. In the next cycle a
+requested control frame has priority over a client packet.
+
+A control frame that has started is never paused. From its start s, every
+word but the last is issued whole, word w in cycle s + w. The last word is
+issued in cycle s + W - 1 and is split by the rule of a client word
+(hdlc_mapper Transmit Mapper: Plan, section 2.2). With c the number of its r
+bytes that are 0x7E or 0x7D, it is sent whole when r + c + 9 <= 32, and as two
+halves in cycles s + W - 1 and s + W when r + c + 9 > 32. The sum bounds the
+stuffed bytes of the word with its FCS and closing flag, taking the four FCS
+bytes as escaped, and 32 is the width of the escape network. Because c is at
+most r, a last word of r bytes is split only when r is 12 or more and it holds
+at least 24 - r escape bytes (12 at r = 12, 8 at r = 16).
+
+A frame thus occupies the issue stage for N consecutive cycles, with N = W + 1
+when its last word is split and N = W otherwise, so N depends on the frame's
+contents and is at most 5. A frame without escape bytes takes W cycles. The
+table gives N for each length.
+
+.. table:: Issue-stage cycles of a control frame
+
+   ============  ===========  ====================  ====================
+   L (bytes)     r (bytes)    N, last word whole    N, last word split
+   ============  ===========  ====================  ====================
+   2 to 11       2 to 11      1                     Never split
+   12 to 16      12 to 16     1                     2
+   17 to 27      1 to 11      2                     Never split
+   28 to 32      12 to 16     2                     3
+   33 to 43      1 to 11      3                     Never split
+   44 to 48      12 to 16     3                     4
+   49 to 59      1 to 11      4                     Never split
+   60 to 64      12 to 16     4                     5
+   ============  ===========  ====================  ====================
+
+No client packet starts in a cycle in which a control frame is requested or
+occupies the issue stage, and a client packet that has started is sent as in
+the base. A control frame is therefore never sent inside a client frame, and
+once it is requested at most the one client frame already open is sent ahead
+of it. A client packet that waits stays in the ingress store. ``in_ready`` is
+not affected directly and keeps the rule of section 3.3, so it falls only if
+the ingress store fills to 250 entries meanwhile.
+
+9.5 Loading and Register Writes
+-------------------------------
+
+A frame is loaded in three steps:
+
+#. a write of 1 to ``CORE_RESET``,
+#. writes of the ``CONTROL_DATA`` registers that the frame uses,
+#. a write of ``CONTROL_CONFIG`` with ``ENABLE`` set and the new ``LENGTH``,
+   which commits the load.
+
+The first data write clears ``ENABLE``, which withdraws a requested frame, so
+no control frame is ever sent with part of a load. Sending stops from the first
+data write to the commit, and the first frame of the new load is requested
+I + 1 cycles after the commit. ``CORE_RESET`` is cleared first so that a core
+reset anywhere in the load is caught. If the reset comes before the clear is
+performed, every later write of the load reaches the reset buffer. If it comes
+after, it sets ``CORE_RESET`` again and the commit leaves ``ENABLE`` clear. A
+read of ``CONTROL_CONFIG`` or ``CONTROL_STATUS`` after the commit shows which
+of the two happened.
+
+A write to any address from 0x20 to 0x3F that reaches the core while a control
+frame occupies the issue stage is held, and performed in the cycle after the
+frame's last cycle there. A held write is performed at most 4 ``clk_core``
+cycles after it reached the core. Reads are not held. Every control frame is
+sent with the buffer, ``LENGTH`` and ``ENABLE`` as they are in its start
+cycle, so a write performed while a frame is requested and has not started
+applies to that frame.
+
+The table gives the effect of a write of ``CONTROL_CONFIG``.
+
+.. table:: Effect of a write of ``CONTROL_CONFIG``
+
+   ==============  ==========  ==========  =======================================================
+   ``CORE_RESET``  ``ENABLE``  ``ENABLE``  Effect
+                   before      written
+   ==============  ==========  ==========  =======================================================
+   1               0           0 or 1      ``LENGTH`` is taken, ``ENABLE`` stays clear and nothing
+                                           is sent
+   0               0           0           ``LENGTH`` is taken, nothing is sent
+   0               0           1           ``LENGTH`` is taken and the interval timer is loaded
+   0               1           0           A requested frame is withdrawn, and no frame starts
+                                           after the write
+   0               1           1           ``LENGTH`` applies from the next frame to start, a
+                                           requested one included. The timer and a request are
+                                           left as they are
+   ==============  ==========  ==========  =======================================================
+
+9.6 Resets
+----------
+
+Each reset acts on its own domain only, as in section 6.2.
+
+.. table:: Effect of a reset of one domain on the inserter
+
+   ================  ==============================================================
+   Reset             Effect
+   ================  ==============================================================
+   ``rst_core_n``    Every register of section 9.2 returns to its reset value, so
+                     the buffer is zero, ``ENABLE`` is clear and ``CORE_RESET`` is
+                     set. A control frame in the data path is lost with the rest
+                     of the pipeline, as a client frame is. No control frame is
+                     sent until ``CORE_RESET`` is cleared and a write sets
+                     ``ENABLE``
+   ``rst_cfg_n``     The inserter is unaffected and control frames go on at their
+                     interval. A write that has reached the core is performed,
+                     after the frame in flight if it is held
+   ================  ==============================================================
+
+An access in progress when the core resets waits, and is performed after the
+reset on the registers as the reset left them (section 6.2). A write held by a
+control frame is such an access. A write of ``CONTROL_CONFIG`` with ``ENABLE``
+set that is in flight across a core reset therefore finds ``CORE_RESET`` set
+and leaves ``ENABLE`` clear, so a frame loaded before the reset is never sent
+from the cleared buffer. A write of 1 to ``CORE_RESET`` in flight across the
+reset clears the bit after it, and the data writes that follow it in the load
+all reach the reset buffer.
+
+A write that a reset makes the block perform twice (section 6.2) leaves the
+same register contents, because a second data write clears ``ENABLE`` again, a
+second write of 1 to ``CORE_RESET`` finds it clear, and a second write of
+``CONTROL_CONFIG`` finds ``ENABLE`` and ``CORE_RESET`` as the first left them.
+
+9.7 Rates
+---------
+
+The rates of section 8 hold with ``ENABLE`` clear. With ``ENABLE`` set, each
+control frame costs client traffic in two places:
+
+* the issue stage, for N cycles (4 at L = 64, or 5 when the last word is
+  split), in which no client word is issued,
+* the payload, for the frame's L + 5 to 2L + 9 stuffed bytes (69 to 137 at
+  L = 64, or 4.3 to 8.6 elastic-store words), which take data positions from
+  client frames.
+
+At the reset interval of 1,125,000 cycles (1 ms) this is at most 5 issue-stage
+cycles and 137 bytes per millisecond.
+
+The workload run of the top-level testbench, which measures ingress words per
+1,000 cycles over the first 8,000 cycles from the first transfer, is made with
+``ENABLE`` clear and again with ``ENABLE`` set and ``CONTROL_INTERVAL`` at its
+reset value. In the second run the window is placed so that it holds a control
+frame, which is requested I + 1 cycles after the enabling write. At most one
+frame falls in the window, and its cost is taken up by the ingress store,
+which is far from full at 8,000 cycles (hdlc_mapper Transmit Mapper: Plan,
+section 8.1). Both runs are therefore expected at 1,000 words. The second must
+give at least 998.25, which allows the cost of one frame, 5 issue-stage cycles
+and 9 elastic-store words (14 words in 8,000 cycles).
+
+9.8 Checks at the Ports
+-----------------------
+
+The cycle rules of sections 9.3 to 9.5 (the request cycle, the start
+conditions, the issue cycles and the held writes) are mostly hidden behind the
+FCS unit and the register port. They are checked by assertions on internal
+signals in a unit testbench of the packet front end. The top-level testbench
+checks the frames on the line and the effects in the table below, which are
+seen at the ports.
+
+These effects rest on the timing of the register port. An access that is not
+held is performed in a ``clk_core`` cycle that ends 10 to 20 ns before its
+``cfg_ack`` rises, which is two ``clk_cfg`` edges through the acknowledge
+synchronizer and one more for the port flop, plus one edge when the
+synchronizer resolves late. Two accesses are therefore performed within 10 ns
+of the time between their ``cfg_ack`` edges, and the windows below add one
+``clk_core`` cycle (T = 888.88 ps) for the conflict rows of section 7 and round
+up to 12 ns.
+
+.. table:: Effects of the inserter at the ports
+
+   =======================  ===============================================================
+   Effect                   Rule
+   =======================  ===============================================================
+   ``REQUESTED`` after the  With the ``cfg_ack`` of the write that sets ``ENABLE`` rising
+   enabling write           at time a, a read of ``CONTROL_STATUS`` returns ``REQUESTED``
+                            at 0 when its ``cfg_ack`` rises before a + (I + 1)T - 12 ns.
+                            While no frame can start (for example with ``CM_MAX`` at 0 and
+                            the elastic store filled by client traffic), it returns 1 when
+                            its ``cfg_ack`` rises after a + (I + 1)T + 12 ns
+   Growth of                With no client traffic, ``CM_MIN`` = ``CM_MAX`` = ``GMP_P``,
+   ``CONTROL_FRAMES``       the framer requesting in every cycle, I of 32 or more and no
+                            write to 0x20 to 0x3F, two reads of ``CONTROL_FRAMES`` whose
+                            ``cfg_ack`` edges are D cycles of T apart differ by
+                            round(D / (I + N)) plus or minus 1, with N from section 9.4
+   Underruns at a fixed Cm  With no client traffic, ``CM_MIN`` = ``CM_MAX`` = ``GMP_P``,
+                            the framer requesting in every cycle and L = 64,
+                            ``UNDERRUNS`` stays 0 and every control frame is received
+                            with a good FCS, unless the frame's contents fall in the
+                            known limit of section 9.9. A frame without escape bytes
+                            never does
+   =======================  ===============================================================
+
+The growth is given about the rounded quotient because the two ends of D are
+each known only to about 12 cycles, which an interval of I + N >= 33 cycles
+keeps below half a period.
+
+9.9 Known Limits
+----------------
+
+``CONTROL_INTERVAL`` sets the least spacing of control frames, not a rate. A
+requested frame waits for the client packet that is open, and a client packet
+that was started on ``START_THRESHOLD`` and is starved by its source holds it
+until the packet's last word is issued, which has no bound. Each wait also
+lengthens the spacing, because the timer starts again only when a frame has
+been sent. Whether the keepalive scheme needs a bound on the spacing awaits the
+customer's decision on that scheme, and until then the inserter behaves as
+specified here.
+
+A control frame can still underrun at a fixed Cm. The first half of a split
+last word hands the stuffer only bytes 0 to 7 of that word with their
+escapes. When these and the bytes left in the accumulator make no whole
+elastic-store word, the store stands empty for one cycle while the frame is on
+the line. With no client traffic, ``CM_MIN`` = ``CM_MAX`` = ``GMP_P`` and the
+framer requesting in every cycle, a frame underruns when it starts on an empty
+elastic store and all of these hold:
+
+* it has two words or more, so L is 28 to 32, 44 to 48 or 60 to 64,
+* its last word is split (section 9.4),
+* its words before the last and bytes 0 to 7 of its last word hold fewer than
+  8 escape bytes together.
+
+Such a frame underruns exactly once. ``UNDERRUNS`` grows by one, and the
+receiver takes an abort and then the frame's remaining bytes with a bad FCS,
+so the frame is lost although ``CONTROL_FRAMES`` counts it. With I of 32 or
+more every frame starts on an empty elastic store, so every frame of such
+contents is lost. An example is L = 64 with bytes 56 to 63 at 0x7E and no
+other escape byte, which gives r + c + 9 = 33. A frame of one word never
+underruns this way, because its first half follows idle flags and the empty
+store sends one more flag in its place. A client packet of the same bytes that
+follows an idle line underruns in the same way, in the base revision as well.
+
+9.10 Changes to the Base Statements
+-----------------------------------
+
+The final revision changes the statements of sections 1 to 8 listed below,
+three base registers among them. Every other statement holds for both
+revisions.
+
+.. table:: Base statements changed by the final revision
+
+   =======  ==============================================  ==============================================
+   Section  Base revision                                   Final revision
+   =======  ==============================================  ==============================================
+   4.1      Every packet becomes one frame of the stuffed   Control frames are sent between client frames
+            stream, in transfer order                       as well. Client frames keep their order
+   6.3      ``ID`` reads 0x484D0001                         ``ID`` reads 0x484D0002
+   6.3      ``PACKETS`` counts every frame sent             ``PACKETS`` counts client frames only
+   6.3      ``ERRORED_PACKETS`` counts every frame sent     ``ERRORED_PACKETS`` counts client frames only
+            with the FCS inverted
+   6.3      Addresses 0x20 to 0x3F read zero and ignore     The registers of section 9.2
+            writes
+   7        Outcomes of simultaneous requests               The rows of the second table are added
+   8        Rates                                           They hold with ``ENABLE`` clear, and section
+                                                            9.7 gives the cost with ``ENABLE`` set
+   =======  ==============================================  ==============================================

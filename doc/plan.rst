@@ -216,7 +216,8 @@ timing is already flat, and no separate flat timing across levels applies.
 The outline is a rectangle of 1.5:1, wide along the data flow. It is fixed at
 RTL freeze from the base netlist placed at 44% utilisation (cells, taps and
 macros over the core), and the final revision must fit the same outline at 48%
-or below.
+or below. The 48% limit is measured on the final revision's routed database,
+with the cells of the clock tree and of repair counted (section 9.5).
 
 6.2 Zones
 ---------
@@ -366,3 +367,205 @@ The RTL was frozen after the first full pass, with the RTL of commit 7b50880
 from the base netlist placed at 44% and is kept by the final revision, which
 must fit it at 48% or below. After freeze an RTL change needs a reason from a
 report, a review or a failing test.
+
+9. Final Revision
+=================
+
+9.1 Control-frame inserter
+--------------------------
+
+The final revision adds the control-frame inserter given in the interface
+document (section 9) as ``u_front.u_control_inserter``. It is placed in the
+north strip above the head scheduler, beside the register block. Its 64-byte
+buffer is one set of 512 flops, written from the register block's execute
+stage over the 32-bit write bus. The buffer is write-only, so the register
+block's read select gains only the four other registers of the inserter. Its
+word enters the head scheduler's issue register as a seventh source of the
+data select, so the data path gains no stage and the latency from the issue
+stage to the stuffer stays as in the base. ``CONTROL_FRAMES`` is a sixth
+counter of the register block, built like the others. A control tag goes with
+each word through the three FCS stages and steers the count event of the
+frame's last word away from ``PACKETS``.
+
+The table gives the inserter's stages.
+
+.. table:: Stages of the inserter
+
+   ===========  ======================  ==========================================================
+   Stage        Unit                    Contents
+   ===========  ======================  ==========================================================
+   Write        Register block          Decode of 0x20 to 0x3F, execute stage held while a frame
+                                        occupies the issue stage, write of a buffer word or register
+   Request      Inserter                Interval timer, request flop, occupation flop,
+                                        ``CORE_RESET`` flop, cycle count
+   Word select  Inserter, head          One of four 128-bit groups, bytes from L upwards zeroed,
+                scheduler               start, end and empty from L, split from the escape count
+                                        of the selected word, into the issue register
+   Count        FCS unit                Control tag through stages 1 to 3, count event
+   ===========  ======================  ==========================================================
+
+The word select is an AND-OR of the four groups under one-hot select flops,
+with the byte mask of the last word folded into the selects. It adds about
+four gate levels and a fanout of 128 ahead of the issue register's data select,
+which is estimated to fit the cycle beside the head's own select. No path of
+the inserter crosses to ``clk_cfg`` other than through the base's handshake.
+
+The buffer takes its reset through the write path. During reset the write data
+is forced to zero and all 16 word enables are set, as the FCS unit's stage 1
+register does, so the 512 flops need no reset gate of their own.
+``CORE_RESET`` is the only inserter flop that a core reset sets to 1.
+
+9.2 Single buffer
+-----------------
+
+The fix of R9 in the design review (hdlc_mapper Transmit Mapper: Design
+Review, section 1) gives the control frame a double buffer, swapped in by a
+commit write between frames. The final revision departs from it and keeps a
+single buffer, because a second buffer of 512 flops takes about 200 um2 routed,
+which does not fit under the 48% limit beside the first (section 9.5).
+
+A torn frame is prevented by the register rules instead. Every write of a
+``CONTROL_DATA`` register clears ``ENABLE``, which withdraws a requested frame
+and stops sending, and the write of ``CONTROL_CONFIG`` that sets ``ENABLE`` is
+the commit. A write that meets a frame in the issue stage is held until the
+frame has left it, so a frame that has started is sent whole with the buffer
+of its start cycle. What the single buffer gives up is sending during a load,
+which stops from the first data write to the commit.
+
+9.3 Arbitration
+---------------
+
+The client hold is the occupation flop, or the request flop while no client
+packet is open, so the head scheduler's issue term gains one input from flops.
+Every client start term takes the hold, including the one that counts complete
+packets down, because a start that is counted but not issued would leave the
+packet tracker one packet behind.
+
+Every control word but the last is issued whole, 16 bytes in one cycle like a
+client word. A 16-byte word expands to at most 32 bytes, which the escape
+network's 16 + E outputs hold at E = 16, so it never needs the split. The
+final revision is therefore built with ``ESCAPE_SLOTS`` at 16 only, although
+the base accepts 12 to 16.
+
+The last word is split by the client rule of section 2.2. The head scheduler
+bounds a client word as 25 - empty + c when it is the last of its packet and
+16 + c otherwise, with c the escape count of its sideband, and splits it when
+the bound exceeds ``SEGMENT_LIMIT`` = 16 + E. The inserter uses the same
+expression and constant with the empty count of its last word and that word's
+escape count, so its last word is split when r + c + 9 > 32. A control word
+and a client word of the same bytes are therefore split alike. Because c is at
+most r, only a last word of 12 bytes or more is split, which the segmenter's
+second half serves, and each half is at most 8 + 8 + 9 = 25 bytes. A frame
+occupies the issue stage for N = W + 1 cycles when its last word is split and
+N = W otherwise, at most 5.
+
+The inserter counts c as the word is issued, from the output of the word
+select. Bytes from L upwards are already zero there and zero is no escape, so
+the 16 byte detectors need no mask of their own. The detectors, a 16-input
+count and the compare lie after the word select in the issue cycle, and the
+result goes to ``issue_split``, the occupation flop and the timer load, as the
+head scheduler's compare goes to ``issue_split`` and its bubble flop. This is
+the inserter's longest path, about 15 gate levels after the word select, and
+is to be checked at the first synthesis. A flag per buffer byte, set as the
+data is written, would take the count off that path, but its 64 flops cost
+about twice the area.
+
+Without escapes no last word is split, and every word but the last hands the
+stuffer at least 16 bytes, as fast as the mapper drains the elastic store when
+every position carries data. A split last word still hands the stuffer only
+its first 8 bytes and their escapes in the first of its two cycles, which
+leaves the known limit given in the interface document (section 9.9).
+
+The empty count must be zero on every word but the last, because the
+segmenter reads it for the second half of a split word, and the bytes from L
+upwards must be zero, because the FCS unit takes the empty bytes of a last
+word as zeros.
+
+The register block holds a write to 0x20 to 0x3F while the occupation flop is
+set, and the inserter does not start in a cycle in which such a write is
+performed. Both conditions come from flops, and they cannot lock each other
+out, because a frame leaves the stage within 5 cycles and a write delays a
+start by one cycle.
+
+9.4 Credit for a control frame
+------------------------------
+
+The credit is counted in issue slots. Each slot hands the stuffer at most one
+segment of at most 16 + E = 32 stuffed bytes, for which the accumulator writes
+at most two elastic-store words. The split rule of section 9.3 keeps a whole
+last word within the 32 bytes, so this holds for every slot of a control
+frame. A client word is issued against a free count that misses 11 slots
+(section 2.4). A control frame decides once, at its start, and then takes its
+N slots without a new decision. Against the count that its start used, the 10
+earlier slots and its own 5 at most are outstanding, so
+
+   15 slots x 32 bytes = 480 bytes = 30 words
+
+can be written before the count sees them. The frame's residue of at most 15
+bytes, completed with flags after its last slot, adds one word, which makes 31.
+The inserter has its own credit flop, ``es_free_words`` of 32 or more,
+registered like the base's, which leaves one word of margin. Because a started
+frame never pauses, it occupies the issue stage for at most 5 cycles, and a
+held register write waits at most 4.
+
+9.5 Area budget and size estimate
+---------------------------------
+
+The final revision must land at 48% or below in the fixed outline, measured on
+its routed database as cells, taps and macros over the core. The budget is
+taken against the base after its clock tree and repair, not against its
+placement, because the final revision gains a tree and repair of its own. The
+table gives the budget from the base of run r06.
+
+.. table:: Area budget of the final revision
+
+   ======================================  ===========  =========
+   Item                                    Area (um2)   Share
+   ======================================  ===========  =========
+   Core                                    19,584       100%
+   Limit of the final revision             9,400        48.00%
+   Base cells, routed (run r06)            4,796        24.49%
+   Taps                                    112          0.57%
+   Macros                                  4,284        21.88%
+   Base in all, routed (run r06)           9,192        46.93%
+   Left for the inserter                   208          1.07%
+   ======================================  ===========  =========
+
+The base placed at 44.65%, and the tree and repair added 2.28%, so the 3.35%
+that placement alone seemed to leave is in fact 1.07%. The base flow is being
+changed to recover area, and its figures will come from the next base run.
+
+The table estimates the inserter's cells from its parts, with the buffers and
+inverters taken at the base's share of 22%. No run of the final revision is
+recorded yet.
+
+.. table:: Cells added by the inserter (estimate)
+
+   ==================================================  =====  ===========
+   Part                                                Flops  Other cells
+   ==================================================  =====  ===========
+   Buffer, word enables, clock gates                   512    56
+   Register read select, 4 registers                   -      80
+   Word select and last-word mask                      -      450
+   Seventh source of the issue-register data select    -      150
+   Escape detectors, count and split of the last word  -      110
+   Timer, ``CONTROL_INTERVAL``, ``CONTROL_CONFIG``     71     120
+   ``CONTROL_FRAMES``                                  33     60
+   Request, occupation, credit, hold, control tag,     13     85
+   ``CORE_RESET``
+   Buffers and inverters                               -      490
+   Total                                               629    1,601
+   ==================================================  =====  ===========
+
+The 2,230 cells are 7.6% of the 29,380 of the frozen base netlist (run r06).
+The base's cells average 0.29 um2 a flop and 0.097 um2 for the rest at
+synthesis, and scan adds about 0.05 um2 a flop (section 6.3), so the inserter
+adds about 629 x 0.34 + 1,601 x 0.097 = 369 um2 at synthesis. The split rule
+of the last word accounts for 140 cells and 14 um2 of it. The base grew by
+14% from synthesis (about 4,200 um2 at scan-twin size) to its routed cells
+(4,796 um2 in run r06), and at the same growth the inserter takes about 421
+um2, or 2.15% of the core. The final revision is thus estimated at 49.1%,
+about 210 um2 above the limit. The write-only buffer already saves about 380
+cells (37 um2 at synthesis) of the 16:1 select of 32 bits that a readable
+buffer needs. The final revision fits only if the next base run recovers about
+210 um2, or the inserter is made smaller still.

@@ -319,16 +319,19 @@ class Mapper:
 
         word = self.store()
         if word is None:
-            if self.last_octet == FLAG:
-                word = FLAG_WORD
-            elif self.last_octet == ESCAPE:
-                word = FLAG_WORD
-                self.underruns += 1
-            else:
-                word = ABORT_WORD
-                self.underruns += 1
+            word, underrun = empty_store_word(self.last_octet)
+            self.underruns += underrun
         self.last_octet = word[-1]
         return self.scrambler.word(word)
+
+
+def empty_store_word(last_octet):
+    """Word sent on a data position that finds the elastic store empty, and whether it counts as an underrun."""
+    if last_octet == FLAG:
+        return FLAG_WORD, False
+    if last_octet == ESCAPE:
+        return FLAG_WORD, True
+    return ABORT_WORD, True
 
 
 def pack_words(stream, complete=True):
@@ -443,3 +446,326 @@ def receive(answers, frame_lengths, cms, positions=952):
             elif word != ZERO_WORD:
                 receiver.errors.append("stuff position %d of frame %d not zero" % (position, frame))
     return receiver
+
+
+# ============================================================================
+# Control-frame inserter, final revision
+# ============================================================================
+
+CONTROL_DATA           = 0x20
+CONTROL_CONFIG         = 0x30
+CONTROL_INTERVAL       = 0x31
+CONTROL_STATUS         = 0x32
+CONTROL_FRAMES         = 0x33
+CONTROL_WORDS          = 16
+CONTROL_CONFIG_RESET   = 0x00003F00
+CONTROL_INTERVAL_RESET = 1125000
+REQUESTED_BIT          = 1 << 0
+CORE_RESET_BIT         = 1 << 1
+
+
+def escape_count(octets):
+    return sum(octet in (FLAG, ESCAPE) for octet in octets)
+
+
+def client_split(data, eop, empty, escape_slots=16):
+    """Split rule of the head scheduler for a client word."""
+    if eop:
+        expanded = 25 - empty + escape_count(data[:WORD_BYTES - empty])
+    else:
+        expanded = 16 + escape_count(data)
+    return expanded > 16 + escape_slots
+
+
+class ControlInserter:
+    """Registers at 0x20 to 0x3F and the words of the control frame."""
+
+    def __init__(self):
+        self.reset_core()
+
+    def reset_core(self):
+        self.data       = [0] * CONTROL_WORDS
+        self.config     = CONTROL_CONFIG_RESET
+        self.interval   = CONTROL_INTERVAL_RESET
+        self.frames     = 0
+        self.requested  = False
+        self.core_reset = True
+
+    @property
+    def enable(self):
+        return bool(self.config & 1)
+
+    @property
+    def length(self):
+        # A LENGTH field of 0 reads back as written and gives a frame of 2 bytes
+        return max((self.config >> 8) & 0x3F, 1) + 1
+
+    def write(self, address, value):
+        """Perform a write, and return True when it sets ENABLE from 0."""
+        value &= 0xFFFFFFFF
+        was_enabled = self.enable
+        if CONTROL_DATA <= address < CONTROL_DATA + CONTROL_WORDS:
+            self.data[address - CONTROL_DATA] = value
+            self.config &= ~1
+        elif address == CONTROL_CONFIG:
+            self.config = value & 0x00003F01
+            if self.core_reset:
+                self.config &= ~1
+        elif address == CONTROL_INTERVAL:
+            self.interval = value
+        elif address == CONTROL_STATUS:
+            if value & CORE_RESET_BIT:
+                self.core_reset = False
+        elif address == CONTROL_FRAMES:
+            self.frames = 0
+        return self.enable and not was_enabled
+
+    def read(self, address):
+        if address == CONTROL_CONFIG:
+            return self.config
+        if address == CONTROL_INTERVAL:
+            return self.interval
+        if address == CONTROL_STATUS:
+            return (REQUESTED_BIT if self.requested else 0) | (CORE_RESET_BIT if self.core_reset else 0)
+        if address == CONTROL_FRAMES:
+            return self.frames & 0xFFFFFFFF
+        return 0
+
+    def frame(self):
+        buffer = b"".join(word.to_bytes(4, "little") for word in self.data)
+        return buffer[:self.length]
+
+    def cycles(self, escape_slots=16):
+        """Issue-stage cycles of one control frame: a word, or None for a second half.
+
+        A word is (data, sop, eop, empty). Every word but the last goes whole.
+        The last word takes the client rule: two halves when r + c + 9 exceeds
+        16 + escape_slots, c being its escape bytes, so a frame of W words
+        takes W or W + 1 cycles.
+        """
+        frame  = self.frame()
+        count  = (len(frame) + WORD_BYTES - 1) // WORD_BYTES
+        result = []
+        for index in range(count):
+            chunk = frame[index * WORD_BYTES:(index + 1) * WORD_BYTES]
+            empty = WORD_BYTES - len(chunk)
+            last  = index == count - 1
+            data  = chunk + bytes(empty)
+            result.append((data, index == 0, last, empty))
+            if last and client_split(data, True, empty, escape_slots):
+                result.append(None)
+        return result
+
+
+def control_cycles(frame, escape_slots=16):
+    """Issue-stage cycles N of a control frame with the given bytes."""
+    words = (len(frame) + WORD_BYTES - 1) // WORD_BYTES
+    last  = frame[WORD_BYTES * (words - 1):]
+    empty = WORD_BYTES - len(last)
+    return words + client_split(last + bytes(empty), True, empty, escape_slots)
+
+
+class IssueStage:
+    """Issue stage in front of the FCS unit in the final revision, one call per clk_core cycle.
+
+    Whether the head could issue a client word in a cycle (front word, ingress
+    credit and start rules) and whether the elastic store has 32 free words
+    depend on pipeline timing that the specification leaves open, so the
+    caller gives both for each cycle. Register writes to 0x20 to 0x3F are given
+    in the cycle in which they reach the core.
+    """
+
+    def __init__(self, inserter, escape_slots=16):
+        self.inserter     = inserter
+        self.escape_slots = escape_slots
+        self.in_packet    = False
+        self.bubble       = False
+        self.timer        = 0
+        self.occupied     = deque()
+        self.writes       = deque()
+        self.performed    = []
+        self.cycle_index  = 0
+
+    def reset_core(self):
+        """Core reset. A write not yet performed stays queued and is performed after it."""
+        self.inserter.reset_core()
+        self.in_packet = False
+        self.bubble    = False
+        self.timer     = 0
+        self.occupied  = deque()
+
+    def requested(self):
+        return self.inserter.enable and self.timer == 0 and not self.occupied
+
+    def cycle(self, client=None, control_credit=True, write=None):
+        """Run one cycle. client is (data, sop, eop, empty, err) or None.
+
+        Returns (issued, taken): issued is ("client" or "control", word) or
+        None, and taken tells whether the client word was issued.
+        """
+        if write is not None:
+            self.writes.append(write)
+        requested = self.requested()
+        self.inserter.requested = requested
+
+        # Writes wait while a control frame occupies the stage
+        performed = None
+        if self.writes and not self.occupied:
+            performed = self.writes.popleft()
+            self.performed.append((self.cycle_index, performed))
+
+        hold  = bool(self.occupied) or (requested and not self.in_packet)
+        start = requested and not self.in_packet and not self.bubble and control_credit and performed is None
+
+        issued = None
+        taken  = False
+        load   = False
+        if start:
+            self.occupied = deque(self.inserter.cycles(self.escape_slots))
+        if self.occupied:
+            entry = self.occupied.popleft()
+            if entry is not None:
+                issued = ("control", entry)
+            if not self.occupied:
+                load = True
+                self.inserter.frames += 1
+        elif self.bubble:
+            self.bubble = False
+        elif client is not None and not hold:
+            data, sop, eop, empty, err = client
+            issued = ("client", client)
+            taken  = True
+            self.in_packet = not eop
+            self.bubble    = client_split(data, eop, empty, self.escape_slots)
+
+        # Interval timer
+        rise = False
+        if performed is not None:
+            rise = self.inserter.write(*performed)
+        if load or rise:
+            self.timer = self.inserter.interval
+        elif self.timer > 0:
+            self.timer -= 1
+
+        self.cycle_index += 1
+        return issued, taken
+
+    def split_pending(self, kind):
+        """Whether the word just issued goes to the stuffer as two halves."""
+        if kind == "control":
+            return bool(self.occupied) and self.occupied[0] is None
+        return self.bubble
+
+
+def run_issue(packets, inserter, cycles, head_ready=None, control_credit=None, writes=None,
+              escape_slots=16, resets=()):
+    """Frames in issue order from stored client packets and the inserter.
+
+    packets         client packets (bytes, errored), all stored from cycle 0
+    head_ready      cycle -> whether the head can issue its front word (default always)
+    control_credit  cycle -> whether 32 elastic-store words are free (default always)
+    writes          {cycle: (address, value)} writes reaching the core
+    resets          cycles that begin with a core reset
+    Returns (frames, log, stage): frames as (kind, bytes, errored), and the log
+    as (cycle, kind, sop, eop) for every issued word. stage.segments holds
+    the stuffed bytes that each cycle hands to the stuffer's accumulator.
+    """
+    queue = deque()
+    for packet, errored in packets:
+        for data, sop, eop, empty in packet_words(packet):
+            queue.append((data, sop, eop, empty, errored and eop))
+
+    stage    = IssueStage(inserter, escape_slots)
+    frames   = []
+    log      = []
+    segments = []
+    second   = b""
+    current  = {"client": bytearray(), "control": bytearray()}
+    for index in range(cycles):
+        if index in resets:
+            stage.reset_core()
+            queue.clear()
+            current = {"client": bytearray(), "control": bytearray()}
+            second  = b""
+        ready  = queue and (head_ready is None or head_ready(index))
+        credit = control_credit is None or control_credit(index)
+        client = queue[0] if ready else None
+        issued, taken = stage.cycle(client, credit, (writes or {}).get(index))
+        if taken:
+            queue.popleft()
+        segments.append(second)
+        second = b""
+        if issued is None:
+            continue
+        kind, word = issued
+        data, sop, eop, empty = word[:4]
+        log.append((index, kind, sop, eop))
+        if sop:
+            current[kind] = bytearray()
+        octets = data[:WORD_BYTES - empty] if eop else data
+        current[kind] += octets
+
+        # Segments, the FCS and closing flag going with the last bytes
+        tail = b""
+        if eop:
+            errored = kind == "client" and word[4]
+            frames.append((kind, bytes(current[kind]), errored))
+            tail = stuff_octets(fcs_octets(bytes(current[kind]), errored)) + bytes([FLAG])
+        if stage.split_pending(kind):
+            segments[-1] = stuff_octets(octets[:8])
+            second       = stuff_octets(octets[8:]) + tail
+        else:
+            segments[-1] = stuff_octets(octets) + tail
+    stage.segments = segments
+    return frames, log, stage
+
+
+# ============================================================================
+# Accumulator and elastic store, fixed Cm
+# ============================================================================
+
+def accumulator_words(segments, below_low=True):
+    """Elastic-store words written in each cycle for the given segments.
+
+    The accumulator writes every whole word it holds, and completes with
+    flags a partial word that ends in a closing flag while the store is below
+    its low watermark, if it writes fewer than two words in that cycle.
+    """
+    residue   = bytearray()
+    ends_flag = True
+    writes    = []
+    for segment in segments:
+        if segment:
+            ends_flag = segment[-1] == FLAG
+        held    = residue + segment
+        count   = len(held) // WORD_BYTES
+        words   = [bytes(held[index * WORD_BYTES:(index + 1) * WORD_BYTES]) for index in range(count)]
+        residue = held[count * WORD_BYTES:]
+        if residue and ends_flag and below_low and count < 2:
+            words.append(bytes(residue) + bytes([FLAG] * (WORD_BYTES - len(residue))))
+            residue = bytearray()
+        writes.append(words)
+    return writes
+
+
+def fixed_cm_answers(writes):
+    """Words sent, before scrambling, when every position carries data and the framer requests in every cycle.
+
+    The delay from the stuffer to the mapper's read is the same for every
+    word, so only the order of writes and reads matters. A word written in a
+    cycle is read from the next cycle on. Returns (words, underruns).
+    """
+    store     = deque()
+    last      = FLAG
+    underruns = 0
+    sent      = []
+    for words in writes:
+        if store:
+            word = store.popleft()
+        else:
+            word, underrun = empty_store_word(last)
+            underruns += underrun
+        last = word[-1]
+        sent.append(word)
+        store.extend(words)
+    return sent, underruns
