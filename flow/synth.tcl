@@ -41,6 +41,18 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays are mapped to flops, one element per word, before generic
+# synthesis. The memory passes would widen the stuffer's arrays to two or
+# eight elements per word, and their flops would take names that the RTL lacks.
+yosys proc
+memory_collect
+memory_map
+
+# The stuffer's stage registers hold equal bits in several places (an escape
+# flag is also bit 1 of the next byte's count). They are kept apart so that
+# every flop keeps its RTL name and pairs in the RTL proof.
+setattr -set keep 1 {w:u_stuffer.*} %ci1 {t:$dff} {t:$adff} %u {t:$dffsr} %u %i
+
 # ============================================================================
 # Generic synthesis, flat
 # ============================================================================
