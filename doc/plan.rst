@@ -314,12 +314,23 @@ only the reserved tracks.
 The M7 reservation is built as six evenly spaced bands of 153 tracks, 918 of
 the 2,741 M7 tracks over the block (33.5%).
 
-Power uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 strap pairs
-in the gaps between the reserved bands, and M8 and M9 straps 1.6 um wide at a
-10.8 um pitch. The block's supply pins are on M9.
+Power uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, three M7 strap
+pairs spread over each gap between the reserved bands, and M8 and M9 straps
+1.6 um wide at a 10.8 um pitch. The block's supply pins are its M9 straps.
 Each macro's M4 supply pins are strapped on M5. For static IR each
 ``fakeram_256x64`` is taken at 3 mW, each ``fakeregfile_128x64`` at 4 mW and
 the ``fakeram7_256x32`` at 2 mW, and the limit is 3% of the supply per rail.
+
+The chip feeds the block from its grid above M9, which crosses the block's M9
+straps every 21.6 um (two M8 pitches) and lands on each crossing. The static
+drop is taken with those landings as the only sources, 96 points per rail, so
+it covers the block from its M9 straps down to the cell rails. The chip's own
+drop down to the landings adds to it and is budgeted at the chip level.
+
+The first full pass had one M7 pair a gap and dropped 3.5% when fed over the
+whole of its M9 straps. Its current file showed the M7 straps carrying up to
+3.4 mA each from M8 down to M6 beside the elastic-store register files. Three
+pairs a gap take a quarter of the M7 tracks between the bands.
 
 8. Throughput and Size
 ======================

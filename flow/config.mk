@@ -87,6 +87,7 @@ export PIN_LAYER_NORTH    = M5
 
 # Power grid
 export PDN_STRAP_PITCH    = 5.4
+export M7_POWER_PAIRS     = 3
 
 # ============================================================================
 # Placement

@@ -26,8 +26,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513
 
-# M7 straps stand only between the reserved bands, so the via stacks from M6
-# to M8 leave the chip's tracks free
+# M7 strap pairs stand only between the reserved bands, spread evenly over
+# each gap, so the via stacks from M6 to M8 leave the chip's tracks free
 set core_low [[$block getCoreArea] xMin]
 set core_high [[$block getCoreArea] xMax]
 set core_width [expr {($core_high - $core_low) / double($dbu)}]
@@ -42,8 +42,10 @@ set pair [expr {2 * 0.544 + 0.256}]
 set free_low $core_low
 foreach band [concat [lsort -integer -index 0 $bands] [list [list $core_high $core_high]]] {
     set free_high [expr {min([lindex $band 0], $core_high)}]
-    if {($free_high - $free_low) / double($dbu) > $pair + 1.0} {
-        set offset [expr {($free_low + $free_high) / 2.0 / $dbu - $core_low / double($dbu) - $pair / 2}]
+    set gap [expr {($free_high - $free_low) / double($dbu)}]
+    set pairs [expr {min($::env(M7_POWER_PAIRS), int(($gap - 1.0) / ($pair + 1.0)))}]
+    for {set index 0} {$index < $pairs} {incr index} {
+        set offset [expr {$free_low / double($dbu) + ($index + 0.5) * $gap / $pairs - $core_low / double($dbu) - $pair / 2}]
         add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 \
             -offset [format %.3f $offset] -pitch [format %.3f $core_width] -number_of_straps 1
     }
