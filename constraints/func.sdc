@@ -79,17 +79,20 @@ set_output_delay {*}$cfg_outside -min 0    $port_outputs
 # ============================================================================
 # The chains do not shift in this mode, but their ports stay timed so that
 # the scan inputs get hold repair. The specification gives them no budget in
-# this mode, so they take the whole cycle, on the clock of their chain.
+# this mode, so they take the whole cycle, on the clock of their chain. The
+# 5 ps on each side keeps both edges of that window inside the cycle once the
+# reference pin's arrival after the tree is rounded.
+set scan_margin 5
 set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_outside -max 0 $scan_core_inputs
-set_input_delay  {*}$core_outside -min 0 $scan_core_inputs
-set_output_delay {*}$core_outside -max 0 $scan_core_outputs
-set_output_delay {*}$core_outside -min 0 $scan_core_outputs
-set_input_delay  {*}$cfg_outside  -max 0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$cfg_outside  -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_outside  -max 0 [get_ports {scan_out[7]}]
-set_output_delay {*}$cfg_outside  -min 0 [get_ports {scan_out[7]}]
+set_input_delay  {*}$core_outside -max $scan_margin $scan_core_inputs
+set_input_delay  {*}$core_outside -min -$scan_margin $scan_core_inputs
+set_output_delay {*}$core_outside -max $scan_margin $scan_core_outputs
+set_output_delay {*}$core_outside -min -$scan_margin $scan_core_outputs
+set_input_delay  {*}$cfg_outside  -max $scan_margin [get_ports {scan_in[7]}]
+set_input_delay  {*}$cfg_outside  -min -$scan_margin [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_outside  -max $scan_margin [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_outside  -min -$scan_margin [get_ports {scan_out[7]}]
 
 # ============================================================================
 # Crossings between clk_cfg and clk_core

@@ -415,6 +415,12 @@ if max(lengths) - min(lengths) > 2:
 design.evalTclString("source flow/libs.tcl")
 design.evalTclString("source flow/constraints.tcl")
 design.evalTclString("unset_case_analysis [get_ports scan_en]")
+
+# Once the enables are stitched, the tie cells drive only true constants (the
+# reset synchronizers' tied pins among them): one cell beside each pin, so
+# that no weak tie net crosses the block
+for tie in (os.environ["TIE_HIGH"], os.environ["TIE_LOW"]):
+    design.evalTclString(f"repair_tie_fanout -separation 1 {'/'.join(tie.split())}")
 design.evalTclString("estimate_parasitics -placement")
 design.evalTclString("repair_design")
 design.evalTclString("detailed_placement")
