@@ -43,43 +43,84 @@ puts "Macro clock pins: [llength $macro_clock_pins]"
 foreach iterm [$core_clock_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        replace_cell [$inst getName] BUFx16f_ASAP7_75t_L
+        replace_cell [$inst getName] BUFx16f_ASAP7_75t_SL
     }
 }
 
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The clock gates are sized up to SLVT ICGx4 before the tree. The ICGx2 of
+# synthesis drove each gated branch through 35 to 45 ps, and the builder then
+# delayed the whole register tree by as much to balance it.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] $::env(CLOCK_GATE_CELL)
+    }
+}
+
+# SLVT buffers take about 45 ps off the insertion delay. The builder balances
+# the gated branches against the register tree with delay buffers of its own,
+# and adds no dummy loads, which cost area and balance nothing here.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
+    -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
+    -sink_clustering_max_diameter 25 \
+    -sink_clustering_size 10 \
     -balance_levels \
+    -dont_use_dummy_load \
     -apply_ndr none
 
-# The builder delays the register tree to meet the gated branches. The gated
-# branches are balanced below by moving their clock gates instead, so its
-# delay buffers are taken out.
+# ============================================================================
+# Branch buffers toward their loads
+# ============================================================================
+# The builder leaves some branch buffers far from the leaves they drive, with
+# several long wires fanning out at the end (the west edge beside the ingress
+# store). Such a buffer is moved most of the way to its loads, so that one
+# wire runs out to it and its own wires stay short.
+set dbu [$block getDbUnitsPerMicron]
+set move_distance 25
+set moved 0
 foreach inst [$block getInsts] {
-    if {![string match delaybuf* [$inst getName]]} { continue }
-    set input_net [[$inst findITerm A] getNet]
+    if {![string match clkbuf* [$inst getName]]} { continue }
     set output_net [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    if {$output_net eq "NULL" || $input_net eq "NULL"} { continue }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
     foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] eq $inst} { continue }
-        $iterm disconnect
-        $iterm connect $input_net
+        if {![$iterm isInputSignal]} { continue }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
+    if {$loads == 0} { continue }
+    set driver [$input_net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set load_x [expr {$sum_x / $loads}]
+    set load_y [expr {$sum_y / $loads}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+    if {$distance < $move_distance} { continue }
+    set new_x [expr {int($load_x + 0.25 * ($driver_x - $load_x))}]
+    set new_y [expr {int($load_y + 0.25 * ($driver_y - $load_y))}]
+    $inst setLocation $new_x $new_y
+    incr moved
 }
+puts "Branch buffers moved toward their loads: $moved"
+detailed_placement
 
 set_propagated_clock [all_clocks]
 
 # ============================================================================
-# Macro clock pins and clock gates on the register tree
+# Macro clock pins on the register tree
 # ============================================================================
-# The builder roots the gated branches at the clock pin, away from the
-# register leaves. Each clock gate is moved, and each macro clock pin hung
-# through a buffer of its own, onto the net on the path to its nearest
-# ungated leaf that brings its sinks closest to the mean leaf arrival.
+# Each macro clock pin is hung through a buffer of its own onto the path to
+# its nearest ungated leaf, at the level and size that bring it closest to
+# the mean register arrival.
 proc ungated_core_net {net core_clock_net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq $core_clock_net} { return 1 }
@@ -121,12 +162,28 @@ proc nets_above {net core_clock_net} {
     return $nets
 }
 
+# A falling-edge flop counts from the falling edge
+set half_period [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+proc sink_latency {pin} {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(SDFL|DFFL)} $cell]} {
+        return [expr {[get_property $pin arrival_max_fall] - $::half_period}]
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+        set sum [expr {$sum + [sink_latency [get_pins $pin]]}]
     }
     return [expr {$sum / [llength $pins]}]
+}
+
+proc register_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock clk_core -clock_pins] { lappend pins [get_full_name $pin] }
+    return $pins
 }
 
 set leaf_buffers {}
@@ -148,6 +205,114 @@ foreach net [$block getNets] {
         lappend leaf_pins {*}$pins
     }
 }
+
+# ============================================================================
+# Late leaves on spine buffers
+# ============================================================================
+# The leaves at the west edge and between the ingress-store columns sit at the
+# end of the builder's longest branches, 30 to 45 ps after the mean. Late
+# ungated leaves are grouped by place, and each group gets a spine buffer of
+# its own at its centre, hung on whichever nearby register-tree net brings
+# the group nearest the mean register arrival.
+set spine_lateness 15
+set spine_radius   45
+set spine_choices  12
+estimate_parasitics -placement
+set target [mean_arrival [register_pins]]
+
+set late_leaves {}
+foreach inst $leaf_buffers {
+    if {![string match clkbuf_leaf* [$inst getName]]} { continue }
+    set pins [clock_pins_below [[$inst findITerm Y] getNet]]
+    if {[llength $pins] > 0 && [mean_arrival $pins] > $target + $spine_lateness} {
+        lappend late_leaves [list $inst $pins]
+    }
+}
+
+set groups {}
+set remaining $late_leaves
+while {[llength $remaining] > 0} {
+    lassign [[lindex $remaining 0 0] getLocation] seed_x seed_y
+    set members {}
+    set rest {}
+    foreach leaf $remaining {
+        lassign [[lindex $leaf 0] getLocation] x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $spine_radius * $dbu} {
+            lappend members $leaf
+        } else {
+            lappend rest $leaf
+        }
+    }
+    lappend groups $members
+    set remaining $rest
+}
+
+set tree_buffers {}
+foreach inst $leaf_buffers {
+    set tree_net [[$inst findITerm A] getNet]
+    while {$tree_net ne "NULL" && $tree_net ne $core_clock_net} {
+        set driver [$tree_net getFirstOutput]
+        if {$driver eq "NULL"} { break }
+        set driver_inst [$driver getInst]
+        if {[string match clkbuf* [$driver_inst getName]]} { dict set tree_buffers [$driver_inst getName] $driver_inst }
+        set input [$driver_inst findITerm A]
+        if {$input eq "NULL"} { break }
+        set tree_net [$input getNet]
+    }
+}
+set tree_buffers [dict values $tree_buffers]
+
+set spine_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set spine_index 0
+foreach members $groups {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach leaf $members {
+        lassign [[lindex $leaf 0] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins {*}[lindex $leaf 1]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+
+    set parent [[[lindex $members 0 0] findITerm A] getNet]
+    set spine [odb::dbInst_create $block $spine_master clock_spine_$spine_index]
+    $spine setLocation $centre_x $centre_y
+    $spine setPlacementStatus PLACED
+    set spine_net [odb::dbNet_create $block clock_spine_net_$spine_index]
+    $spine_net setSigType CLOCK
+    [$spine findITerm Y] connect $spine_net
+    foreach leaf $members {
+        set leaf_input [[lindex $leaf 0] findITerm A]
+        $leaf_input disconnect
+        $leaf_input connect $spine_net
+    }
+    set spine_input [$spine findITerm A]
+    $spine_input connect $parent
+
+    set nearest {}
+    foreach driver $tree_buffers {
+        lassign [$driver getLocation] x y
+        lappend nearest [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] [[$driver findITerm Y] getNet]]
+    }
+    set best [list 1e9 $parent]
+    foreach net [concat [list $parent] [lmap entry [lrange [lsort -real -index 0 $nearest] 0 $spine_choices-1] {lindex $entry 1}]] {
+        $spine_input disconnect
+        $spine_input connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $pins] - $target)}]
+        if {$error < [lindex $best 0]} { set best [list $error $net] }
+    }
+    $spine_input disconnect
+    $spine_input connect [lindex $best 1]
+    puts [format "Spine %d: %d leaves on %s, %.1f ps from the mean" $spine_index [llength $members] [[lindex $best 1] getName] [lindex $best 0]]
+    incr spine_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 proc nearest_leaf {x y leaf_buffers} {
     set best ""
@@ -173,57 +338,29 @@ foreach iterm $macro_clock_pins {
     set location [list [expr {($x + $pin_x) / 2.0 / $dbu}] [expr {($y + $pin_y) / 2.0 / $dbu}]]
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set index [llength $hung]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $pin_name] \
-        -location $location -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index
-    set buffer [$block findInst [get_full_name [get_cells macro_clock_buffer_$index*]]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] macro_clock_buffer_$index]
+    $buffer setLocation [expr {int([lindex $location 0] * $dbu)}] [expr {int([lindex $location 1] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block macro_clock_net_$index]
+    $buffer_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm Y] connect $buffer_net
+    [$buffer findITerm A] connect $branch
     lappend hung [list [$buffer findITerm A] [list $pin_name] [lrange [nets_above $branch $core_clock_net] 0 3]]
 }
 
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-    set clock_input [$inst findITerm CLK]
-    if {![ungated_core_net [$clock_input getNet] $core_clock_net]} { continue }
-    lassign [$inst getLocation] x y
-    set leaf [nearest_leaf $x $y $leaf_buffers]
-    set sinks [clock_pins_below [[$inst findITerm GCLK] getNet]]
-    lappend hung [list $clock_input $sinks [nets_above [[$leaf findITerm Y] getNet] $core_clock_net]]
-}
-puts "Hung on the register tree: [llength $macro_clock_pins] macro clock pins, [expr {[llength $hung] - [llength $macro_clock_pins]}] clock gates"
+global_connect
+puts "Hung on the register tree: [llength $macro_clock_pins] macro clock pins"
 detailed_placement
 
 estimate_parasitics -placement
-set target [mean_arrival $leaf_pins]
-puts [format "Register leaf arrival: mean %.1f ps over %d pins" $target [llength $leaf_pins]]
-
-# Clock gates: every depth below the clock port's buffer is tried on all of
-# them at once, and each keeps the depth that brings its flops nearest the
-# target
-set gate_entries [lrange $hung [llength $macro_clock_pins] end]
-set trials {}
-for {set depth 0} {$depth < 4} {incr depth} {
-    foreach entry $gate_entries {
-        lassign $entry input sinks candidates
-        set from_root [lreverse $candidates]
-        $input disconnect
-        $input connect [lindex $from_root [expr {min($depth, [llength $from_root] - 1)}]]
-    }
-    estimate_parasitics -placement
-    foreach entry $gate_entries {
-        set arrival [mean_arrival [lindex $entry 1]]
-        dict lappend trials [lindex $entry 0] [list [expr {abs($arrival - $target)}] $depth]
-    }
-}
-foreach entry $gate_entries {
-    lassign $entry input sinks candidates
-    set from_root [lreverse $candidates]
-    set depth [lindex [lsort -real -index 0 [dict get $trials $input]] 0 1]
-    $input disconnect
-    $input connect [lindex $from_root [expr {min($depth, [llength $from_root] - 1)}]]
-}
+set target [mean_arrival [register_pins]]
+puts [format "Register arrival: mean %.1f ps" $target]
 
 # Macro buffers: every level and size is tried on all of them at once, and
 # each keeps the pair that brings its pin nearest the target
-set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set macro_entries [lrange $hung 0 [expr {[llength $macro_clock_pins] - 1}]]
 set trials {}
 for {set level 0} {$level < 4} {incr level} {
@@ -253,6 +390,32 @@ foreach entry $hung {
     lassign $entry input sinks
     puts [format "%-44s %-20s %-32s %.1f ps" [lindex $sinks 0] [[[$input getInst] getMaster] getName] \
         [[$input getNet] getName] [mean_arrival $sinks]]
+}
+
+# ============================================================================
+# Leaf sizes
+# ============================================================================
+# Every size is tried on all leaf buffers at once, and each leaf keeps the
+# size that brings its flops nearest the mean register arrival
+set leaf_entries {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} { continue }
+    set pins [clock_pins_below [[$inst findITerm Y] getNet]]
+    if {[llength $pins] > 0} { lappend leaf_entries [list $inst $pins] }
+}
+estimate_parasitics -placement
+set target [mean_arrival [register_pins]]
+set trials {}
+foreach size {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
+    foreach entry $leaf_entries { replace_cell [[lindex $entry 0] getName] $size }
+    estimate_parasitics -placement
+    foreach entry $leaf_entries {
+        dict lappend trials [[lindex $entry 0] getName] [list [expr {abs([mean_arrival [lindex $entry 1]] - $target)}] $size]
+    }
+}
+foreach entry $leaf_entries {
+    set name [[lindex $entry 0] getName]
+    replace_cell $name [lindex [lsort -real -index 0 [dict get $trials $name]] 0 1]
 }
 
 # Tree buffers left without loads by the moves go

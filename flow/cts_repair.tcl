@@ -21,7 +21,12 @@ source flow/report_figures.tcl
 # Repair
 # ============================================================================
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Hold repair may use the kit's delay cells, which give several times the
+# delay of a BUFx2 for less area; they stay out of every other repair
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -29,7 +29,11 @@ source flow/report_figures.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Delay cells for hold, as after the tree
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $::env(BUILD)/reports/5_1_congestion_repair.rpt

@@ -55,6 +55,9 @@ $(HASH_DIR)/%.settings: FORCE
 .PHONY: FORCE adopt
 FORCE:
 
+# Hash files are kept, not removed as intermediates
+.PRECIOUS: $(HASH_DIR)/%.sha256 $(HASH_DIR)/%.settings $(HASH_DIR)/%.inputs
+
 # ============================================================================
 # Stage inputs
 # ============================================================================
