@@ -11,7 +11,8 @@ include flow/stamps.mk
 
 OPENROAD = openroad -no_init -no_splash -exit
 PYROAD   = openroad -python -no_splash -exit
-SIGNOFF  = signoff run signoff/$(DESIGN).toml -j $(THREADS)
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF  = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 LOGS     = $(BUILD)/logs
 RTL     := $(shell python3 -c "import glob, json; print(' '.join(f for p in json.load(open('$(DESIGN_JSON)'))['files'] for f in glob.glob(p)))" 2>/dev/null)
 
@@ -52,6 +53,11 @@ SOURCES_2_1_netlist = flow/floorplan.tcl flow/libs.tcl
 $(BUILD)/2_1_netlist.odb: $(BUILD)/1_synth.v $(call inputs,2_1_netlist)
 	$(call stage,2_1_netlist,$(OPENROAD) flow/floorplan.tcl)
 
+# The final revision takes its floorplan, with pins, macros, taps and grid,
+# from the base's database
+ifdef FINAL
+include flow/final.mk
+else
 SOURCES_2_2_macros = flow/floorplan.py
 $(BUILD)/2_2_macros.odb: $(BUILD)/2_1_netlist.odb $(call inputs,2_2_macros)
 	$(call stage,2_2_macros,$(PYROAD) flow/floorplan.py)
@@ -63,6 +69,7 @@ $(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb $(call inputs,2_3_pins)
 SOURCES_2_4_pdn = flow/pdn.tcl
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_3_pins.odb $(call inputs,2_4_pdn)
 	$(call stage,2_4_pdn,$(OPENROAD) flow/pdn.tcl)
+endif
 
 SOURCES_3_1_scan = flow/scan_swap.py
 $(BUILD)/3_1_scan.odb: $(BUILD)/2_floorplan.odb $(call inputs,3_1_scan)
@@ -112,9 +119,37 @@ include flow/backend.mk
 include flow/views.mk
 
 # ============================================================================
-# Sign-off of the base revision: every check of signoff, then the own checks
+# Final revision
 # ============================================================================
+# The frozen RTL and bench with the patches of eco/ applied, built from the
+# base's floorplan database in its own folder
+FINAL_BUILD = build/final
+FINAL_MAKE  = $(MAKE) FINAL=1 BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_BUILD)/src/design.json \
+              SIGNOFF_CONFIG=signoff/$(DESIGN)_final.toml
+
+.PHONY: final_sources final
+final_sources:
+	eco/apply.sh $(FINAL_BUILD)/src
+
+final: final_sources $(BUILD)/2_floorplan.odb
+	+$(FINAL_MAKE) finish
+
+# ============================================================================
+# Sign-off of both revisions: every check of signoff, then the own checks
+# ============================================================================
+# Every check runs, and the target fails at the end if any of them failed
 .PHONY: signoff
-signoff: $(BUILD)/6_final.gds
-	$(SIGNOFF) --out build/signoff/full
-	$(MAKE) checks
+signoff:
+	+$(MAKE) finish
+	+$(MAKE) final
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/base || status=1; \
+	$(FINAL_MAKE) signoff_final || status=1; \
+	$(MAKE) checks || status=1; \
+	$(FINAL_MAKE) checks || status=1; \
+	$(MAKE) identity || status=1; \
+	exit $$status
+
+.PHONY: signoff_final
+signoff_final:
+	$(SIGNOFF) --out build/signoff/final
