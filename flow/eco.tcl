@@ -27,9 +27,11 @@ source flow/report_figures.tcl
 set block [ord::get_db_block]
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [sta::max_slew_violation_count]
+puts "Slew misses on extracted parasitics: $slew_misses"
 # Extraction drops the router's patches, so an unrepaired database is the
 # routed one, copied as it was written
-if {$worst_setup >= 0 && $worst_hold >= $::env(HOLD_MARGIN)} {
+if {$worst_setup >= 0 && $worst_hold >= $::env(HOLD_MARGIN) && $slew_misses == 0} {
     puts "Nothing to repair"
     file copy -force $::env(BUILD)/5_route.odb $::env(BUILD)/5_3_eco.odb
     exit
@@ -59,6 +61,12 @@ foreach inst [$block getInsts] {
 # repaired by sizing and Vt swaps alone. The figures after the round are
 # extracted again.
 remove_fillers
+
+# Slews that only the extracted parasitics put over the limit are repaired
+# while those parasitics are still loaded, with a margin for the new wires
+set slew_margin 10
+repair_design -slew_margin $slew_margin
+
 estimate_parasitics -placement
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
