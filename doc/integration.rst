@@ -344,18 +344,19 @@ them at the same pitch.
 7.4 Supply feed and IR drop
 ---------------------------
 
-.. attention::
+The chip must feed the block from its grid above M9, landing on each of the
+block's M9 supply straps at least every 21.6 um along its length (two M8
+pitches, starting 0.8 um above the strap's south end). The block's static IR
+figure takes those landings as its only sources, 96 points on each rail, and
+covers the drop from the M9 straps down to the cell rails. The chip's own drop
+down to the landings adds to the block's, and the chip budgets it so that the
+two together stay within its supply tolerance. A sparser feed gives the block
+a larger drop.
 
-   Open item, to be completed once the chip's supply feed model is fixed.
-
-   The IR figure of section 8 assumes that the chip holds every M9 supply
-   strap of the block at the supply along its whole length, since sign-off
-   feeds a block over its pins on their highest layer. Where the chip's bumps
-   or its grid above M9 actually land on these straps, and at what pitch, is
-   being decided. This section will give those feed points, the drop that the
-   block shows with them as its only sources, and the share of the 3% limit of
-   the specification that the block takes, since the chip's own drop adds to
-   the block's.
+The block's drop in the figures of section 8 is at the workload's power, with
+each ``fakeram_256x64`` at 3 mW, each ``fakeregfile_128x64`` at 4 mW and the
+``fakeram7_256x32`` at 2 mW. It is highest beside the elastic-store register
+files, at the centre east.
 
 8. Figures of the Base Revision
 ===============================

@@ -7,7 +7,7 @@
 # ============================================================================
 # Clock tree and repair
 export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
-export HOLD_MARGIN          = 10
+export HOLD_MARGIN          = 5
 export HOLD_DELAY_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Routing

@@ -40,8 +40,9 @@ export FF_LIBS      = $(call cell_libs,FF)
 export SETRC_TCL    = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Flops without a scan twin and the weak cells stay out of mapping and repair
-export DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# Flops without a scan twin, the weak cells and the largest buffer stay out
+# of mapping and repair; BUFx24 took 93 um2 on long nets that BUFx16f serves
+export DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* BUFx24_ASAP7*
 
 # ============================================================================
 # Synthesis

@@ -287,17 +287,44 @@ for band in range(bands):
 # ============================================================================
 # Rows and taps
 # ============================================================================
+# No end caps: the kit's tap serves only the wells, and a tap at every end of
+# the 1,622 row segments cost 0.5% of the core. Every point of a segment is
+# kept within one tap distance of a tap in its own row instead, below the
+# 30 um that the wells allow.
 design.evalTclString(
     f"tapcell -distance {tap_distance} -tapcell_master {os.environ['TAP_CELL']}"
-    f" -endcap_master {os.environ['TAP_CELL']} -halo_width_x {halo_um} -halo_width_y {halo_um}"
+    f" -halo_width_x {halo_um} -halo_width_y {halo_um}"
 )
 
-# Every row needs a tap, the short ones beside macros too
 taps_by_row = {}
 for inst in block.getInsts():
     if inst.getMaster() == tap_master:
         x, y = inst.getLocation()
         taps_by_row.setdefault(y, []).append(x)
+
+reach = to_dbu(tap_distance)
+site = block.getRows()[0].getSite().getWidth()
+tap_width = tap_master.getWidth()
+added = 0
+for row in block.getRows():
+    box = row.getBBox()
+    inside = sorted(x for x in taps_by_row.get(box.yMin(), []) if box.xMin() <= x < box.xMax())
+    covered = box.xMin()
+    for x in inside + [None]:
+        # A tap covers one distance either side of its centre
+        while (x is None and covered < box.xMax()) or (x is not None and x - covered > reach + tap_width):
+            position = min(covered + reach - tap_width // 2, box.xMax() - tap_width)
+            position = box.xMin() + (position - box.xMin()) // site * site
+            tap = odb.dbInst_create(block, tap_master, f"TAP_{row.getName()}_{position}")
+            tap.setOrient(row.getOrient())
+            tap.setLocation(position, box.yMin())
+            tap.setPlacementStatus("LOCKED")
+            taps_by_row.setdefault(box.yMin(), []).append(position)
+            covered = position + tap_width // 2 + reach
+            added += 1
+        if x is not None:
+            covered = max(covered, x + tap_width // 2 + reach)
+print(f"[INFO] taps added to keep every segment within {tap_distance} um of a tap: {added}")
 untapped = []
 for row in block.getRows():
     box = row.getBBox()
