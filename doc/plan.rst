@@ -243,6 +243,12 @@ Every macro pin faces the logic that drives and reads it. Macros have 2 um
 halos. Pins are on M4 at the west and east edges and on M5 at the north edge,
 in the bit order of the logic they feed.
 
+Taps keep every point of each row segment within 25 um of a tap in its own
+row, so both wells of every cell lie within the kit's 30 um. The rows carry no
+end caps, which the kit's tap does not need. The outline was sized with end
+caps on every row segment (112 um2 of taps); the tap pattern of both
+revisions has 2,134 taps (62 um2).
+
 6.3 Derived sizes
 -----------------
 

@@ -18,10 +18,12 @@ specification's uncertainty. Area is the standard-cell area without fill.
    r03    666c05a   placement       +16.1           0         -          -         -           4,181 at scan-twin size
    r04    666c05a   GDS, sign-off   +28.4           0         -65.5      0         3,000 (a)   4,883
    r06    7b50880   GDS, sign-off   +25.7           0         +2.9       0         0           4,796
+   r11    7b50880   GDS, sign-off   +16.8           0         +4.8       0         0           4,656
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
 
 (a) Router markers of the routing check, caused by patches dropped in the ECO
 stage (r04). The detailed router itself ended with none.
 
-The bench runs of r02 and the mutant draw of r05 are function runs and have
-no layout figures.
+The bench runs of r02 and r08, the mutant draw of r05, the make stamps of r07,
+the views of r09 and the clock-tree trials of r10 have no layout figures of
+their own. r11 was judged by the layout checks only (``signoff run --only``).
