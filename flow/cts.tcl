@@ -113,6 +113,38 @@ foreach inst [$block getInsts] {
 puts "Branch buffers moved toward their loads: $moved"
 detailed_placement
 
+# The builder hangs a few flops straight on branch nets, a level above the
+# leaves and 20 ps early. Each moves to the nearest leaf of its branch.
+set moved_flops 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set leaves {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend leaves [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+            lappend flops $iterm
+        }
+    }
+    if {[llength $leaves] == 0 || [llength $flops] == 0} { continue }
+    foreach iterm $flops {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+        }
+        $iterm disconnect
+        $iterm connect [[[lindex $best 1] findITerm Y] getNet]
+        incr moved_flops
+    }
+}
+puts "Flops moved from branch nets to leaves: $moved_flops"
+
 set_propagated_clock [all_clocks]
 
 # ============================================================================
