@@ -21,6 +21,10 @@ source flow/report_figures.tcl
 # Repair
 # ============================================================================
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+
+# Cells that synthesis and placement sized up beyond what their paths need
+# are sized down again, for the area that the final revision needs
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
 # Hold repair may use the kit's delay cells, which give several times the
 # delay of a BUFx2 for less area; they stay out of every other repair
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]

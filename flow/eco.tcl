@@ -67,6 +67,10 @@ remove_fillers
 set slew_margin 10
 repair_design -slew_margin $slew_margin
 
+# Cells sized beyond what their extracted paths need are sized down, for the
+# area of the final revision
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
+
 estimate_parasitics -placement
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
