@@ -137,19 +137,30 @@ final: final_sources $(BUILD)/2_floorplan.odb
 # ============================================================================
 # Sign-off of both revisions: every check of signoff, then the own checks
 # ============================================================================
-# Every check runs, and the target fails at the end if any of them failed
+# Both revisions are judged side by side, each on half the threads, and their
+# figures recorded. Every check runs, and the target fails at the end if any
+# of them failed.
+HALF = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
 .PHONY: signoff
 signoff:
 	+$(MAKE) finish
 	+$(MAKE) final
+	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/base || status=1; \
-	$(FINAL_MAKE) signoff_final || status=1; \
+	$(MAKE) --no-print-directory signoff_base THREADS=$(HALF) > build/signoff/base.log 2>&1 & base=$$!; \
+	$(FINAL_MAKE) --no-print-directory signoff_final THREADS=$(HALF) > build/signoff/final.log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	cat build/signoff/base.log build/signoff/final.log; \
 	$(MAKE) checks || status=1; \
 	$(FINAL_MAKE) checks || status=1; \
 	$(MAKE) identity || status=1; \
 	exit $$status
 
-.PHONY: signoff_final
+.PHONY: signoff_base signoff_final
+signoff_base:
+	$(SIGNOFF) --record --out build/signoff/base
+
 signoff_final:
-	$(SIGNOFF) --out build/signoff/final
+	$(SIGNOFF) --record --out build/signoff/final

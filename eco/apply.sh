@@ -14,11 +14,9 @@ mkdir -p "$destination"
 cp -r rtl "$destination/rtl"
 patch --batch --forward --no-backup-if-mismatch -s -p1 -d "$destination" < eco/final_rtl.patch
 
-# Bench, with the final revision's changes once they exist
+# Bench
 cp -r tb "$destination/tb"
-if [[ -f eco/final_tb.patch ]]; then
-    patch --batch --forward --no-backup-if-mismatch -s -p1 -d "$destination" < eco/final_tb.patch
-fi
+patch --batch --forward --no-backup-if-mismatch -s -p1 -d "$destination/tb" < eco/final_tb.patch
 
 # A rejected hunk stops the build rather than leaving a half-patched copy
 if find "$destination" -name '*.rej' -o -name '*.orig' | grep -q .; then
@@ -26,8 +24,9 @@ if find "$destination" -name '*.rej' -o -name '*.orig' | grep -q .; then
     exit 1
 fi
 
-# design.json with the RTL and bench paths moved into the copy. Keys of
-# eco/final_bench.json, when it exists, replace those of the bench block.
+# design.json with the RTL and bench paths moved into the copy, for the flow,
+# which reads no bench. design_final.json beside it takes the final's bench
+# runs and defines from eco/final_bench.json, for sign-off.
 python3 - "$destination" <<'EOF'
 import json, os, sys
 
@@ -41,15 +40,17 @@ def moved(path):
 
 design = json.load(open("design.json"))
 bench  = design["bench"]
-if os.path.exists("eco/final_bench.json"):
-    bench.update(json.load(open("eco/final_bench.json")))
-
 design["files"] = [moved(path) for path in design["files"]]
 design["inc"]   = [moved(path) for path in design["inc"]]
 bench["files"]  = [moved(path) for path in bench["files"]]
 bench["inc"]    = [moved(path) for path in bench["inc"]]
 
 with open(os.path.join(destination, "design.json"), "w") as output:
+    json.dump(design, output, indent=2)
+    output.write("\n")
+
+bench.update(json.load(open("eco/final_bench.json")))
+with open(os.path.join(destination, "design_final.json"), "w") as output:
     json.dump(design, output, indent=2)
     output.write("\n")
 EOF

@@ -13,6 +13,10 @@ ifeq ($(abspath $(BUILD)),$(abspath $(BASE_BUILD)))
 $(error the final revision is built in $(BUILD), the folder of the base)
 endif
 
+# Its stages, for make adopt
+STAGES  := $(subst 2_2_macros 2_3_pins 2_4_pdn,2_2_transfer,$(STAGES))
+OUTPUTS := $(filter-out 2_2_macros.odb 2_3_pins.odb,$(OUTPUTS))
+
 SOURCES_2_2_transfer = flow/floorplan_transfer.py
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_1_netlist.odb $(BASE_FLOORPLAN) $(call inputs,2_2_transfer)
 	$(call stage,2_2_transfer,$(PYROAD) flow/floorplan_transfer.py)

@@ -2,7 +2,7 @@
 # hdlc_mapper_final.toml : sign-off configuration of the final revision
 # ============================================================================
 include = ["signoff/hdlc_mapper.limits.toml", "signoff/hdlc_mapper_common.toml"]
-design  = "build/final/src/design.json"
+design  = "build/final/src/design_final.json"
 
 # The final revision's sources are the frozen RTL and bench with the patches
 # of eco/ applied, written to build/final/src by eco/apply.sh
