@@ -674,11 +674,13 @@ cycles and 137 bytes per millisecond.
 
 The workload run of the top-level testbench, which measures ingress words per
 1,000 cycles over the first 8,000 cycles from the first transfer, is made with
-``ENABLE`` clear and again with ``ENABLE`` set and ``CONTROL_INTERVAL`` at its
-reset value. In the second run the window is placed so that it holds a control
-frame, which is requested I + 1 cycles after the enabling write. At most one
-frame falls in the window, and its cost is taken up by the ingress store,
-which is far from full at 8,000 cycles (hdlc_mapper Transmit Mapper: Plan,
+``ENABLE`` clear and again with ``ENABLE`` set and ``CONTROL_INTERVAL`` at
+6,000 cycles. The reset value would need about a million cycles of
+simulation before the window, so the shorter interval is used, which puts
+exactly one control frame, requested I + 1 cycles after the enabling write,
+in the window. That frame costs what one frame costs at the reset value. At
+most one frame falls in the window, and its cost is taken up by the ingress
+store, which is far from full at 8,000 cycles (hdlc_mapper Transmit Mapper: Plan,
 section 8.1). Both runs are therefore expected at 1,000 words. The second must
 give at least 998.25, which allows the cost of one frame, 5 issue-stage cycles
 and 9 elastic-store words (14 words in 8,000 cycles).

@@ -430,7 +430,8 @@ the inserter crosses to ``clk_cfg`` other than through the base's handshake.
 The buffer takes its reset through the write path. During reset the write data
 is forced to zero and all 16 word enables are set, as the FCS unit's stage 1
 register does, so the 512 flops need no reset gate of their own.
-``CORE_RESET`` is the only inserter flop that a core reset sets to 1.
+A core reset sets ``CORE_RESET`` to 1, with the bits of ``LENGTH`` and
+``CONTROL_INTERVAL`` whose reset values are 1.
 
 9.2 Single buffer
 -----------------
