@@ -20,6 +20,7 @@ export FILL_CELLS           = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER
 
 # ECO
 export HOLD_BUFFER          = BUFx2_ASAP7_75t_L
+export VT_SWAP_MARGIN       = 5
 export RCX_RULES            = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Final views; the fake macros ship no layout
@@ -64,7 +65,11 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(call inputs,5_3_eco)
 	@touch $@
 
 SOURCES_6_1_finish = flow/finish.tcl
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call inputs,6_1_finish)
+SOURCES_5_4_eco_vt = flow/eco_vt.tcl $(TIMING_SOURCES)
+$(BUILD)/5_4_eco_vt.odb: $(BUILD)/5_3_eco.odb $(call inputs,5_4_eco_vt)
+	$(call stage,5_4_eco_vt,env STAGE=5_4_eco_vt $(OPENROAD) flow/eco_vt.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_vt.odb $(call inputs,6_1_finish)
 	$(call stage,6_1_finish,$(OPENROAD) flow/finish.tcl)
 
 SOURCES_6_2_gds = flow/stream_gds.py
