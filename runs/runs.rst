@@ -19,7 +19,12 @@ specification's uncertainty. Area is the standard-cell area without fill.
    r04    666c05a   GDS, sign-off   +28.4           0         -65.5      0         3,000 (a)   4,883
    r06    7b50880   GDS, sign-off   +25.7           0         +2.9       0         0           4,796
    r11    7b50880   GDS, sign-off   +16.8           0         +4.8       0         0           4,656
+   r12    7b50880   GDS, sign-off   +9.8            0         +3.2       0         0           4,582
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
+
+The final revision of r12 (RTL patch of commit 2a15481) reached its GDS with
+setup +9.1 ps and hold +1.3 ps on the flow's extraction, at 47.98%; its
+sign-off row follows with its run.
 
 (a) Router markers of the routing check, caused by patches dropped in the ECO
 stage (r04). The detailed router itself ended with none.

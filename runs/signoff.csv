@@ -1,16 +1,16 @@
 name,figure,value
 hdlc_mapper,bench_ingress_words_per_kcycle,1000
 hdlc_mapper,bench_mapped_latency_cycles,6
-hdlc_mapper,cell_area_um2,4795.76
+hdlc_mapper,cell_area_um2,4581.62
 hdlc_mapper,core_area_um2,19584.3
 hdlc_mapper,die_area_um2,20836.6
 hdlc_mapper,excepted_endpoints,320
 hdlc_mapper,exceptions,26
-hdlc_mapper,hold_slack_ns,0.002949
+hdlc_mapper,hold_slack_ns,0.003188
 hdlc_mapper,max_delays_ns,15.8889
 hdlc_mapper,period_ns,0.88888
-hdlc_mapper,power_mw,90.4118
-hdlc_mapper,setup_slack_ns,0.025696
-hdlc_mapper,synth_cells,29380
-hdlc_mapper,timed_endpoints,23730
-hdlc_mapper,wire_length_um,220494
+hdlc_mapper,power_mw,89.4281
+hdlc_mapper,setup_slack_ns,0.009768
+hdlc_mapper,synth_cells,29248
+hdlc_mapper,timed_endpoints,23774
+hdlc_mapper,wire_length_um,217706

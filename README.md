@@ -5,67 +5,71 @@ of a packet-optical transport chip. It takes packets on a 128-bit stream at
 its west edge, frames them in HDLC with an FCS-32, escapes flag and
 control-escape octets, and maps the stuffed stream into the OPU4 payload
 under GMP for the ODU framer at its east edge, scrambled with x^43 + 1. It is
-built flat in ASAP7 at 1.125 GHz, with nine SRAM macros, in an outline of
-175.4 x 118.3 um.
+built flat in ASAP7 at 1.125 GHz with nine SRAM macros, in an outline of
+175.392 x 118.800 um that both revisions share. The final revision adds a
+control-frame inserter, built from the base's floorplan database.
 
-![Routed base revision, M3, M4 and M7](doc/layout.png)
+![Routed base revision](doc/layout.png)
 
-The picture shows the routed base revision (run r06), drawn from its GDS by
-`scripts/layout_picture.py`: the ingress macros in two facing columns and the
-sideband macro at the west, the elastic-store register files in two facing
-columns at the centre east, and the M7 strap pairs between the six reserved
-M7 bands.
+The picture shows the routed base revision (run r12), drawn
+from its database by `scripts/layout_picture.py`: cell density, the nine
+macros by name, the six reserved M7 bands and the pin edges.
 
 ## Status
 
-The base revision is **not signed off**. Its RTL is frozen (plan, section
-8.3), with the outline fixed at 175.392 x 118.800 um. The base has been taken
-to GDS and through every check of `signoff` in one run (r06): 23 checks pass,
-among them bench, coverage, mutants, gate simulation, equivalence, crossings,
-slack in both modes at SS, TT and FF, routing, DRC and LVS. The misses stand
-in `signoff/pending` with their figures. The final revision, with the
-control-frame inserter, is not built yet.
+The **base revision is signed off**: one `signoff run` of the routed base
+(run r12) gives SIGNOFF PASS for `hdlc_mapper`, 28 checks passing, and the
+project's own checks pass on it (clock-tree budget, Vt mix, scan flush,
+four-state run, floorplan with utilisation, abstract). Its figures are in
+`runs/signoff.csv`.
 
-Open items of r06:
+The **final revision is built** from the base's floorplan database and routed
+(utilisation 47.98% against 48%). Its sign-off run, its own checks and the
+identity script were still to run when these figures were written, so it is
+**not yet signed off**, and release 1.0 is not tagged.
 
-- `rtl`: 308 stuffer registers that the check does not pair with the RTL.
-  Equivalence with the synthesized netlist and gate simulation pass.
-- `ir`: static drop of 3.48% (VSS) and 3.50% (VDD) against 3%, over the
-  elastic-store register files.
-- `clocks`: the odu_data port flops arrive 50.1 ps before the mean of the
-  port registers, against 44.4 ps.
-- `electrical`: four reset-synchronizer pins at 582 ps of slew against 320 ps.
-- `sdc`: the scan ports had no budget in `func`. The configuration now gives
-  them the whole cycle, which the early check passes. Run again on r06, the
-  check reads the SDC's 0 ps against the mean arrival after the tree as just
-  below that budget.
-- The plan's clock-tree budget: insertion 309.9 ps and skew 122.1 ps against
-  300 ps and 40 ps.
+Open items and listed misses:
+
+- Final revision: sign-off, own checks, identity script and views not yet run.
+- The mutant draw of seed 2 catches 25 of 30 (bar 26); its survivors 1, 6, 11
+  and 98 are argued equivalent at the ports (run r08). The default draw,
+  which sign-off and CI run, passes (28 of 30, 17 of 20).
+- The inserter's known limit (interface, section 9.9): a frame whose last word
+  is split with fewer than 8 escape bytes before its second half underruns
+  once on an empty store. A bench fault with the control credit at 26 words
+  instead of 32 was not caught.
+- `make signoff` was not run as one command from a clean checkout: the
+  base's sign-off and own checks were run by their make targets on the build
+  of run r12.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure. The r06 figures come from the RTL of commit 7b50880 and the
-flow of commit e005081, and the bench figures from the same RTL.
+The table gives each target of the specification against the measured
+figure of each revision. The base figures are of run r12, the sign-off of the routed base built by
+the flow of commit f7d715f; the final revision's are of its routed database
+in the same run.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Base (r12) | Final (r12) |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +25.7 ps worst slack | r06 |
-| Hold at SS and FF, 8 ps | >= 0 | +2.9 ps worst, both modes | r06 |
-| `clk_cfg` | 200 MHz, asynchronous | met, crossings bounded and checked | r06 |
-| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF | r06 |
-| Port budgets | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns | in the SDC; port skew 50.1 ps against 44.4 ps, open | r06 |
-| Utilisation, base | 44% | 43.88% at global placement, 46.93% after tree and repair | r06 |
-| Utilisation, final | <= 48% | not built | - |
-| Vt mix | SLVT <= 32% of cells | 7.4% | r06 |
-| Static IR drop | <= 3% per rail | VSS 3.48%, VDD 3.50%, open | r06 |
-| Ingress throughput | 1,000 words per kcycle | 1,000 | r06 |
-| Mapped latency | <= 7 cycles | 6 | r06 |
-| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 309.9 ps, 122.1 ps, open | r06 |
-| Size | about 50,000 placed instances (estimate) | 32,011 cells and 3,848 taps, estimate corrected | r01, r06 |
-| Scan | full scan, 8 chains | 8 chains, flush passes | r06 |
-| DRC, LVS | kit deck, no class beyond a stock block | both pass | r06 |
-| Power | - | 90.4 mW on the workload | r06 |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps, all modes and corners | +9.1 ps (flow's extraction) |
+| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps worst | +1.3 ps (flow's extraction) |
+| `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | - |
+| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF | - |
+| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | in the SDC; port skew 13.2 ps | - |
+| Utilisation | 44% at RTL freeze; final <= 48% | 43.57% placed, 45.58% routed | 47.98% routed |
+| Vt mix | SLVT <= 32% of cells | 5.8% | - |
+| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% at the chip's feed points | - |
+| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on (design and bench checks of the final sources) |
+| Mapped latency | <= 7 cycles | 6 | 6 |
+| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | - |
+| Size | about 50,000 placed instances (estimate) | 29,976 cells and 2,134 taps, estimate corrected | 31,776 cells at synthesis |
+| Scan | full scan, 8 chains | 8 chains, flush passes | - |
+| Coverage, mutants | 90%, 85% and 70% | 97.95% lines, 97.03% branches; 28 of 30, 17 of 20 | - |
+| DRC, LVS, routing | kit deck, no class beyond a stock block | 0 markers, pass, 0 router markers | - |
+| Power | - | 89.4 mW on the workload (TT) | - |
+
+A dash marks a figure of the final revision that its sign-off run has not yet
+given.
 
 ## Use
 
@@ -80,23 +84,29 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`,
 the flow through global placement, `signoff run --early` on the placed
-database, and the floorplan check, in 12 to 17 minutes. `make` builds the
-base through placement into `build/base/`, `make finish` continues to the
-GDS, and `make signoff` runs every check of `signoff` and the project's own
-checks on the result. The unit testbenches run with
-`make -f tests/unit/stuffer.mk stuffer-unit` and the fragments beside it.
+database, and the floorplan check. `make` builds the base through placement
+into `build/base/`, `make finish` continues to the GDS, `make final` builds
+the final revision into `build/final/` from the base's floorplan database,
+and `make signoff` builds both, runs every check of `signoff` on each, the
+project's own checks on each, and the identity script. `make views` writes
+the hand-off views of a revision (`BUILD=build/final` for the final). Stages
+redo when the content of their inputs changes; `make adopt` records an
+existing build as made from the present sources. The unit testbenches run
+with `make -f tests/unit/stuffer.mk stuffer-unit` and the fragments beside
+it, and the model tests with `python3 -m pytest tests/model`.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the base revision, one module per file (frozen) |
+| `eco/` | RTL and bench patches of the final revision, and the script that applies them |
 | `macros/` | Simulation models of the three macros |
 | `tb/`, `tests/` | Top-level testbench, unit testbenches, model tests, cases |
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD stages, OpenDB scripts |
-| `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits, open items |
-| `doc/` | Plan, interface, design review |
+| `flow/` | Yosys and OpenROAD stages, OpenDB scripts, view writers |
+| `scripts/` | The project's own checks and report tools |
+| `signoff/` | Sign-off configuration of both revisions, locked limits, open items |
+| `doc/` | Plan, interface, integration notes, design review |
 | `runs/` | Run table and run records |
