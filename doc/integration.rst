@@ -361,35 +361,33 @@ files, at the centre east.
 8. Figures of the Base Revision
 ===============================
 
-The figures below are of the base revision, taken from the routed database of
-run r06, and will be updated when the final revision is built. The clock
-arrival is the mean over the registers of each clock, midway between early and
-late. From the pin it is measured with an ideal edge at the clock pin, in the
-sessions that write the models (run r09). With the driver it is measured with
-the ``BUFx2_ASAP7_75t_L`` of the constraints driving the clock pin, as sign-off
-reports it.
+The figures below are of the signed-off base revision, taken from the routed
+database of run r12. The clock arrival is the mean over the registers of each
+clock, midway between early and late. From the pin it is measured with an
+ideal edge at the clock pin, in the sessions that write the models. With the
+driver it is measured with the ``BUFx2_ASAP7_75t_L`` of the constraints
+driving the clock pin, as sign-off reports it. The top balances its own
+registers on each interface to the arrival with the driver.
 
-.. table:: Figures that will change
+.. table:: Figures of the base revision
 
    ==================================================  ========================================  =====
    Figure                                              Value                                     Run
    ==================================================  ========================================  =====
-   ``clk_core`` register arrival, from the pin         SS 236.5 ps, FF 145.6 ps                  r09
-   ``clk_cfg`` register arrival, from the pin          SS 87.1 ps, FF 51.4 ps                    r09
-   ``clk_core`` register arrival, with the driver      SS 247.8 ps, TT 185.2 ps, FF 151.5 ps     r06
-   ``clk_cfg`` register arrival, with the driver       SS 91.9 ps, TT 67.3 ps, FF 53.6 ps        r06
-   ``clk_core`` insertion, latest sink, SS             309.9 ps, macro clock pins included       r06
-   ``clk_core`` skew, SS                               122.1 ps                                  r06
-   Port registers against the mean, ``clk_core``, SS   up to 50.1 ps early (``odu_data`` flops)  r06
-   Reset slew at the synchronizers                     582 ps                                    r06
-   Static IR drop, fed as in section 7.4               VSS 3.48%, VDD 3.50%                      r06
-   Power on the workload                               90.4 mW                                   r06
-   Worst slack, both modes                             setup +25.7 ps, hold +2.9 ps              r06
+   ``clk_core`` register arrival, from the pin         SS 221.2 ps, FF 148.4 ps                  r12
+   ``clk_cfg`` register arrival, from the pin          SS 76.4 ps, FF 47.8 ps                    r12
+   ``clk_core`` register arrival, with the driver      SS 232.0 ps, TT 180.9 ps, FF 154.1 ps     r12
+   ``clk_cfg`` register arrival, with the driver       SS 81.3 ps, TT 60.9 ps, FF 50.0 ps        r12
+   ``clk_core`` insertion, latest sink, SS             267.1 ps, macro clock pins included       r12
+   ``clk_core`` skew, SS                               37.1 ps                                   r12
+   Port registers against the mean, ``clk_core``, SS   at most 13.2 ps                           r12
+   Static IR drop, fed as in section 7.4               VDD 2.11%, VSS 1.91%                      r12
+   Power on the workload                               89.4 mW                                   r12
+   Worst slack, both modes                             setup +9.8 ps, hold +3.2 ps               r12
    ==================================================  ========================================  =====
 
-The base revision is not signed off. The clock skew, the port register skew,
-the reset slew and the IR drop above miss their limits, and stand as open
-items of sign-off.
+The figures of the final revision are those of its own sign-off run, given in
+the run records.
 
 9. Not Checked
 ==============

@@ -587,3 +587,22 @@ about 210 um2 above the limit. The write-only buffer already saves about 380
 cells (37 um2 at synthesis) of the 16:1 select of 32 bits that a readable
 buffer needs. The final revision fits only if the next base run recovers about
 210 um2, or the inserter is made smaller still.
+
+The base flow was changed to recover that area: taps without end caps (50
+um2), no BUFx24 in repair, a 5 ps hold margin with the kit's delay cells,
+no dummy loads in the tree, and cells sized down after the tree and in the
+ECO where their paths allow. The table gives the outcome of run r12. The
+inserter took 456 um2 over the base after the tree, more than estimated,
+because its 16 clock gates add branches to the tree and its flops need hold
+cells of their own.
+
+.. table:: Routed area of both revisions (run r12)
+
+   ======================================  ===========  =========
+   Item                                    Area (um2)   Share
+   ======================================  ===========  =========
+   Limit of the final revision             9,400        48.00%
+   Base, routed                            8,928        45.58%
+   Final, routed                           9,397        47.98%
+   Room left under the limit               3            0.02%
+   ======================================  ===========  =========
