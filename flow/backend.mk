@@ -65,11 +65,15 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(call inputs,5_3_eco)
 	@touch $@
 
 SOURCES_6_1_finish = flow/finish.tcl
-SOURCES_5_4_eco_vt = flow/eco_vt.tcl $(TIMING_SOURCES)
-$(BUILD)/5_4_eco_vt.odb: $(BUILD)/5_3_eco.odb $(call inputs,5_4_eco_vt)
-	$(call stage,5_4_eco_vt,env STAGE=5_4_eco_vt $(OPENROAD) flow/eco_vt.tcl)
+SOURCES_5_4_eco_slew = flow/eco_slew.tcl $(TIMING_SOURCES)
+$(BUILD)/5_4_eco_slew.odb: $(BUILD)/5_3_eco.odb $(call inputs,5_4_eco_slew)
+	$(call stage,5_4_eco_slew,env STAGE=5_4_eco_slew $(OPENROAD) flow/eco_slew.tcl)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco_vt.odb $(call inputs,6_1_finish)
+SOURCES_5_5_eco_vt = flow/eco_vt.tcl $(TIMING_SOURCES)
+$(BUILD)/5_5_eco_vt.odb: $(BUILD)/5_4_eco_slew.odb $(call inputs,5_5_eco_vt)
+	$(call stage,5_5_eco_vt,env STAGE=5_5_eco_vt $(OPENROAD) flow/eco_vt.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_5_eco_vt.odb $(call inputs,6_1_finish)
 	$(call stage,6_1_finish,$(OPENROAD) flow/finish.tcl)
 
 SOURCES_6_2_gds = flow/stream_gds.py

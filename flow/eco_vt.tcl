@@ -2,16 +2,16 @@
 # eco_vt.tcl : last setup misses mended by Vt swaps, with no new routing
 # ============================================================================
 
-read_db $::env(BUILD)/5_3_eco.odb
+read_db $::env(BUILD)/5_4_eco_slew.odb
 source flow/libs.tcl
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# The ECO's routed wires, extracted after its last route
-read_spef -corner ss $::env(BUILD)/5_3_eco.spef
-read_spef -corner ff $::env(BUILD)/5_3_eco.spef
+# The routed wires, extracted after the last route
+read_spef -corner ss $::env(BUILD)/5_4_eco_slew.spef
+read_spef -corner ff $::env(BUILD)/5_4_eco_slew.spef
 source flow/report_figures.tcl
 
 # A cell that swaps to its SLVT twin keeps its size and pins, so the wires
@@ -63,4 +63,4 @@ if {[llength [dict keys $before]] != [llength [$block getInsts]]} {
 }
 
 source flow/report_figures.tcl
-write_db $::env(BUILD)/5_4_eco_vt.odb
+write_db $::env(BUILD)/5_5_eco_vt.odb

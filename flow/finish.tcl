@@ -3,7 +3,7 @@
 # ============================================================================
 
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD)/5_4_eco_vt.odb
+read_db $::env(BUILD)/5_5_eco_vt.odb
 
 # Physical-only cells stay out of the netlist
 write_db $::env(BUILD)/6_final.odb

@@ -12,10 +12,10 @@ inputs = $(HASH_DIR)/$(1).inputs
 
 # Stages and their outputs in flow order
 STAGES  = 1_synth 2_1_netlist 2_2_macros 2_3_pins 2_4_pdn 3_1_scan 3_2_gpl 3_3_resized \
-          3_4_detail 3_5_stitch 4_1_cts 4_2_cts_repair 5_route 5_3_eco 5_4_eco_vt 6_1_finish 6_2_gds
+          3_4_detail 3_5_stitch 4_1_cts 4_2_cts_repair 5_route 5_3_eco 5_4_eco_slew 5_5_eco_vt 6_1_finish 6_2_gds
 OUTPUTS = 1_synth.v 2_1_netlist.odb 2_2_macros.odb 2_3_pins.odb 2_floorplan.odb 3_1_scan.odb \
           3_2_gpl.odb 3_3_resized.odb 3_place.odb 3_5_stitch.odb 4_1_cts.odb 4_cts.odb \
-          5_route.odb 5_3_eco.odb 5_4_eco_vt.odb 6_final.odb 6_final.gds
+          5_route.odb 5_3_eco.odb 5_4_eco_slew.odb 5_5_eco_vt.odb 6_final.odb 6_final.gds
 
 # $(call run,command): a shell command whose failure stops make
 run = $(shell $(1))$(if $(filter 0,$(.SHELLSTATUS)),,$(error $(1) failed))
