@@ -132,5 +132,47 @@ gave the same netlist (31,776 cells, 6,165 flops, 4,274.0 um2), and
 ``make adopt`` then recorded the final's build as made from the present
 sources, so that its later stages were not redone.
 
-Not yet run on the final revision at the time of this record: its sign-off,
-its own checks, the identity script and its views.
+The identity script compared the two routed databases:
+
+.. code-block:: text
+
+   outline            2 compared  (die and core area)
+   pins             390 compared  (420 shapes, order)
+   macros             9 compared  (master, location, orientation)
+   obstructions       6 compared  (layer and rectangle)
+   grid VDD       24903 compared  (6274 wires, 18629 vias)
+   grid VSS       25535 compared  (6433 wires, 19102 vias)
+   IDENTITY PASS
+
+Its sign-off run passed lock, design, placement, grid, size, structure,
+macros, parasitics, crossings, corners, slack, frozen, equiv, lvs,
+exceptions, clocks, constrained and sdc, and failed ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 73 pins over; worst _35340_/B 0.3655 ns (at most 0.32)
+
+The 73 pins hang on one net of 62 loads in the ingress port (``net3447``)
+and a few others, driven by a repair buffer that the ECO's area recovery had
+sized down to BUFx2 after the ECO's own slew repair. A stage after the ECO now
+repairs slew on the extracted parasitics and routes again when anything is
+left; on the base it finds nothing and changes nothing (the netlist is the
+one signed off).
+
+.. table:: Own checks of the final revision
+
+   ==================  =======  ================================================
+   Check               Result   Figure
+   ==================  =======  ================================================
+   Clock tree          FAIL     insertion 286.1 ps (300), skew 50.2 ps (40)
+   Vt mix              PASS     8.1% SLVT (32)
+   Scan flush          PASS     8 chains
+   Four-state run      PASS     no unknown control output after reset
+   Floorplan, final    PASS     13 of 13, 47.98% after repair (48)
+   Identity            PASS     outline, pins, macros, bands and grid
+   ==================  =======  ================================================
+
+The latest sinks of the final's tree are the inserter's buffer words, behind
+its 16 clock gates. The spine step balances late ungated leaves only; late
+gated branches need their clock gates hung earlier in the same way, a change
+to the tree of both revisions that was not made in this run.
