@@ -176,3 +176,25 @@ The latest sinks of the final's tree are the inserter's buffer words, behind
 its 16 clock gates. The spine step balances late ungated leaves only; late
 gated branches need their clock gates hung earlier in the same way, a change
 to the tree of both revisions that was not made in this run.
+
+Slew stage on the final
+-----------------------
+
+The new stage found the 73 slew misses on the final's extraction, repaired
+them and routed the final again (0 router markers, 0 slew misses after it).
+The reroute moved setup to -15.3 ps, which the Vt stage brought to +15.3 ps
+with 176 swaps. ``signoff run --only electrical,slack,routing`` on the
+result:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   electrical         slew and capacitance pass at every corner
+   FAIL  slack        hold/func/FF: -0.000347 ns, u_front.u_fcs_unit.fcs_data[69]$_DFF_P_/QN
+                      to u_front.u_segmenter.seg_data[5]$_SDFF_PN0_/D; 1 of 13013 endpoints miss
+   figures: setup_slack_ns=0.015265 hold_slack_ns=-0.000347
+
+The slew miss is gone, and one hold endpoint misses at FF by 0.35 ps, which
+the slew stage does not look at after its own route. Hold repair on the slew
+stage's extraction is the next step. No whole sign-off run was made on this
+layout.

@@ -28,15 +28,18 @@ at 47.98% against 48%, and `scripts/identity.py` shows its outline, pins,
 macros, M7 bands and supply grid identical to the base's. It is **not signed
 off**: its sign-off run (r12) passes 28 checks and fails `electrical` on 73
 pins over the slew limit, and its clock tree misses the plan's skew budget
-(50.2 ps against 40 ps). Both stand in `signoff/pending` with their causes.
-Release 1.0 is not tagged.
+(50.2 ps against 40 ps). The slew stage added to the ECO after that run
+clears the slew misses on the final (commit 2b80f3b), and its reroute leaves
+one hold endpoint 0.35 ps short at FF (`signoff run --only electrical,slack,
+routing`). These stand in `signoff/pending` with their causes. Release 1.0 is
+not tagged.
 
 Open items and listed misses:
 
-- Final revision, `electrical`: 73 pins at up to 365.5 ps against 320 ps. The
-  ECO's area recovery sized a repair buffer with 62 loads down to BUFx2 after
-  the ECO's own slew repair; recovery must leave repair buffers alone, or slew
-  be repaired after it. One attempt so far.
+- Final revision, `electrical` of r12: 73 pins at up to 365.5 ps against
+  320 ps, after the ECO's area recovery sized a repair buffer with 62 loads
+  down to BUFx2. Repaired by the new slew stage; the stage's reroute then left
+  hold at FF -0.35 ps on one endpoint, which it does not repair yet.
 - Final revision, clock tree: skew 50.2 ps against 40 ps, insertion 286.1 ps;
   the inserter's 16 gated word branches arrive latest, and the tree's
   balancing of late leaves covers ungated leaves only. One attempt so far.
