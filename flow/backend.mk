@@ -56,9 +56,9 @@ SOURCES_5_route = flow/route.tcl $(TIMING_SOURCES)
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(call inputs,5_route)
 	$(call stage,5_route,env STAGE=5_route $(OPENROAD) flow/route.tcl)
 
-# With nothing to repair, the routed database is copied, and the copy keeps
+# With nothing to repair, the ECO stages copy their input, and the copy keeps
 # its date cut to the whole second, older than the original. It is touched
-# so that the ECO is not redone.
+# so that the stage is not redone.
 SOURCES_5_3_eco = flow/eco.tcl $(TIMING_SOURCES)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(call inputs,5_3_eco)
 	$(call stage,5_3_eco,env STAGE=5_3_eco $(OPENROAD) flow/eco.tcl)
@@ -68,6 +68,7 @@ SOURCES_6_1_finish = flow/finish.tcl
 SOURCES_5_4_eco_slew = flow/eco_slew.tcl $(TIMING_SOURCES)
 $(BUILD)/5_4_eco_slew.odb: $(BUILD)/5_3_eco.odb $(call inputs,5_4_eco_slew)
 	$(call stage,5_4_eco_slew,env STAGE=5_4_eco_slew $(OPENROAD) flow/eco_slew.tcl)
+	@touch $@
 
 SOURCES_5_5_eco_vt = flow/eco_vt.tcl $(TIMING_SOURCES)
 $(BUILD)/5_5_eco_vt.odb: $(BUILD)/5_4_eco_slew.odb $(call inputs,5_5_eco_vt)

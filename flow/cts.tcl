@@ -346,6 +346,71 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# ============================================================================
+# Late clock gates on earlier taps
+# ============================================================================
+# The builder balances a gated branch by delay buffers ahead of its gate,
+# sized on its own estimate. Where the gate's registers still arrive late
+# (the final revision's word gates in the inserter, 25 to 30 ps after the
+# mean), the gate's clock input is tried on each net above it, past the
+# delay buffers, and on the nearest register-tree nets. Each late gate keeps
+# the net that brings its registers nearest the mean register arrival.
+set gate_lateness 10
+set gate_choices  8
+set target [mean_arrival [register_pins]]
+set late_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set pins [clock_pins_below [[$inst findITerm GCLK] getNet]]
+    if {[llength $pins] == 0} { continue }
+    set lateness [expr {[mean_arrival $pins] - $target}]
+    if {$lateness <= $gate_lateness} { continue }
+    set input [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach driver $tree_buffers {
+        lassign [$driver getLocation] driver_x driver_y
+        lappend nearest [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] [[$driver findITerm Y] getNet]]
+    }
+    set candidates [nets_above [$input getNet] $core_clock_net]
+    foreach entry [lrange [lsort -real -index 0 $nearest] 0 $gate_choices-1] {
+        if {[lsearch -exact $candidates [lindex $entry 1]] < 0} { lappend candidates [lindex $entry 1] }
+    }
+    lappend late_gates [list $input $pins $candidates]
+    puts [format "Late gate %s: %d registers %.1f ps after the mean" [$inst getName] [llength $pins] $lateness]
+}
+
+# Every candidate index is tried on all late gates at once
+set trials {}
+set most 0
+foreach entry $late_gates { set most [expr {max($most, [llength [lindex $entry 2]])}] }
+for {set index 0} {$index < $most} {incr index} {
+    foreach entry $late_gates {
+        lassign $entry input pins candidates
+        if {$index >= [llength $candidates]} { continue }
+        $input disconnect
+        $input connect [lindex $candidates $index]
+    }
+    estimate_parasitics -placement
+    foreach entry $late_gates {
+        lassign $entry input pins candidates
+        if {$index >= [llength $candidates]} { continue }
+        dict lappend trials [[$input getInst] getName] [list [expr {abs([mean_arrival $pins] - $target)}] $index]
+    }
+}
+foreach entry $late_gates {
+    lassign $entry input pins candidates
+    set index [lindex [lsort -real -index 0 [dict get $trials [[$input getInst] getName]]] 0 1]
+    $input disconnect
+    $input connect [lindex $candidates $index]
+}
+estimate_parasitics -placement
+foreach entry $late_gates {
+    lassign $entry input pins
+    puts [format "Gate %-50s on %-36s %.1f ps from the mean" [[$input getInst] getName] [[$input getNet] getName] \
+        [expr {[mean_arrival $pins] - $target}]]
+}
+
 proc nearest_leaf {x y leaf_buffers} {
     set best ""
     foreach inst $leaf_buffers {
@@ -450,12 +515,12 @@ foreach entry $leaf_entries {
     replace_cell $name [lindex [lsort -real -index 0 [dict get $trials $name]] 0 1]
 }
 
-# Tree buffers left without loads by the moves go
+# Tree and delay buffers left without loads by the moves go
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} { continue }
+        if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} { continue }
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
             odb::dbInst_destroy $inst

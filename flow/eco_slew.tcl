@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_slew.tcl : slew misses left after the ECO's area recovery
+# eco_slew.tcl : slew and hold misses left after the ECO's reroute
 # ============================================================================
 
 read_db $::env(BUILD)/5_3_eco.odb
@@ -14,62 +14,97 @@ read_spef -corner ss $::env(BUILD)/5_3_eco.spef
 read_spef -corner ff $::env(BUILD)/5_3_eco.spef
 source flow/report_figures.tcl
 
-set slew_misses [sta::max_slew_violation_count]
-puts "Slew misses on extracted parasitics: $slew_misses"
-if {$slew_misses == 0} {
-    puts "Nothing to repair"
-    file copy -force $::env(BUILD)/5_3_eco.odb $::env(BUILD)/5_4_eco_slew.odb
-    file copy -force $::env(BUILD)/5_3_eco.spef $::env(BUILD)/5_4_eco_slew.spef
-    exit
-}
-
 # The ECO's area recovery can size a repair buffer down below what its load
-# needs after the ECO's own slew repair. Slew is repaired again here on
-# the extracted parasitics, and only new and resized cells move.
+# needs after the ECO's own slew repair, and the ECO's reroute can leave a
+# hold endpoint a fraction of a picosecond short. Each round repairs both on
+# the extracted parasitics, routes every signal net again and extracts. Only
+# endpoints that miss get a delay buffer, one for each 8 ps that they lack to
+# the margin, so that the area stays within the final revision's limit. A
+# round's reroute can leave a new miss, so up to three rounds are run, and a
+# miss after the last one is left to sign-off, which reports it.
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-set slew_margin 10
-repair_design -slew_margin $slew_margin
-
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} { continue }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend unchanged $inst
-    }
-}
-detailed_placement
-foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-}
-
-# As in the ECO stage, every signal net is routed again from fresh guides
+set rounds 3
+define_process_corner -ext_model_index 0 X
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -congestion_report_file $::env(BUILD)/reports/5_4_eco_slew_congestion.rpt
-detailed_route -output_drc $::env(BUILD)/reports/5_4_eco_slew_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(BUILD)/5_4_eco_slew.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/5_4_eco_slew.spef
-read_spef -corner ss $::env(BUILD)/5_4_eco_slew.spef
-read_spef -corner ff $::env(BUILD)/5_4_eco_slew.spef
-source flow/report_figures.tcl
-puts "Slew misses after the repair: [sta::max_slew_violation_count]"
+for {set round 0} {$round <= $rounds} {incr round} {
+    set slew_misses [sta::max_slew_violation_count]
+    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "Round %d: %d slew misses, worst hold %.2f ps on extracted parasitics" $round $slew_misses $worst_hold]
+    if {$slew_misses == 0 && $worst_hold >= 0} { break }
+    if {$round == $rounds} {
+        puts "Misses left after $rounds rounds"
+        break
+    }
+
+    set hold_misses {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        set pin [get_full_name [[$path_end path] pin]]
+        set lacking [expr {$::env(HOLD_MARGIN) - [sta::time_sta_ui [$path_end slack]]}]
+        if {![dict exists $hold_misses $pin] || [dict get $hold_misses $pin] < $lacking} {
+            dict set hold_misses $pin $lacking
+        }
+    }
+    puts "Hold endpoints that miss: [dict size $hold_misses]"
+
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    set slew_margin 10
+    repair_design -slew_margin $slew_margin
+    set hold_buffers 0
+    dict for {pin lacking} $hold_misses {
+        for {set count 0} {$count < ceil($lacking / 8.0)} {incr count} {
+            insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [get_pins $pin] \
+                -buffer_name eco_slew_hold_buffer -net_name eco_slew_hold_net
+            incr hold_buffers
+        }
+    }
+    puts "Hold buffers from extracted slack: $hold_buffers"
+
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} { continue }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+
+    # As in the ECO stage, every signal net is routed again from fresh guides
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -congestion_report_file $::env(BUILD)/reports/5_4_eco_slew_congestion.rpt
+    detailed_route -output_drc $::env(BUILD)/reports/5_4_eco_slew_drc.rpt -droute_end_iter 64 -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(BUILD)/5_4_eco_slew.spef
+    read_spef -corner ss $::env(BUILD)/5_4_eco_slew.spef
+    read_spef -corner ff $::env(BUILD)/5_4_eco_slew.spef
+    source flow/report_figures.tcl
+}
+
+if {$round == 0} {
+    puts "Nothing to repair"
+    file copy -force $::env(BUILD)/5_3_eco.odb $::env(BUILD)/5_4_eco_slew.odb
+    file copy -force $::env(BUILD)/5_3_eco.spef $::env(BUILD)/5_4_eco_slew.spef
+} else {
+    write_db $::env(BUILD)/5_4_eco_slew.odb
+}
