@@ -137,19 +137,21 @@ final: final_sources $(BUILD)/2_floorplan.odb
 # ============================================================================
 # Sign-off of both revisions: every check of signoff, then the own checks
 # ============================================================================
-# Both revisions are judged side by side, each on half the threads, and their
-# figures recorded. Every check runs, and the target fails at the end if any
-# of them failed.
+# The final revision needs only the base's floorplan, so once that is built
+# the two flows run side by side, each followed by its sign-off run. The
+# base's sign-off takes half the threads, since the final's flow is longer.
+# Every check runs, and the target fails at the end if any of them failed.
 HALF = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 .PHONY: signoff
 signoff:
-	+$(MAKE) finish
-	+$(MAKE) final
+	+$(MAKE) floorplan final_sources
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff_base THREADS=$(HALF) > build/signoff/base.log 2>&1 & base=$$!; \
-	$(FINAL_MAKE) --no-print-directory signoff_final THREADS=$(HALF) > build/signoff/final.log 2>&1 & final=$$!; \
+	{ $(MAKE) --no-print-directory finish && \
+	  $(MAKE) --no-print-directory signoff_base THREADS=$(HALF); } > build/signoff/base.log 2>&1 & base=$$!; \
+	{ $(FINAL_MAKE) --no-print-directory finish && \
+	  $(FINAL_MAKE) --no-print-directory signoff_final; } > build/signoff/final.log 2>&1 & final=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
 	cat build/signoff/base.log build/signoff/final.log; \
