@@ -61,6 +61,8 @@ export TIE_LOW            = TIELOx1_ASAP7_75t_L L
 export ASPECT_RATIO       = 1.5
 export UTILISATION_PCT    = 44
 export UTILISATION_TOL    = 0.5
+# Cells, taps and macros over the core, on the routed database of either revision
+export UTILISATION_LIMIT_PCT = 48
 # Frozen outline as "width height" of the core in um, fixed at RTL freeze
 # from the base netlist placed at 44%, and kept by the final revision
 export CORE_SIZE         ?= 171.072 114.480

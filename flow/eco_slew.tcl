@@ -23,7 +23,24 @@ source flow/report_figures.tcl
 # round's reroute can leave a new miss, so up to three rounds are run, and a
 # miss after the last one is left to sign-off, which reports it.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set rounds 3
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Cells, taps and macros, as the utilisation limit counts them
+proc used_area {block} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} { continue }
+        set used [expr {$used + [cell_area $inst]}]
+    }
+    return $used
+}
 define_process_corner -ext_model_index 0 X
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
@@ -68,6 +85,41 @@ for {set round 0} {$round <= $rounds} {incr round} {
     }
     puts "Hold buffers from extracted slack: $hold_buffers"
 
+    # Area back under the utilisation limit
+    # The final revision ends its ECO within a few um2 of its limit, so what
+    # this round adds is taken back from repair buffers sized for slew alone.
+    # A BUFx16f whose output slew and setup slack leave ample room becomes a
+    # BUFx12f, those with the lowest slew first, until the cells, taps and
+    # macros fit the limit with 1 um2 to spare for a later round.
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+    set used [used_area $block]
+    set allowed [expr {$::env(UTILISATION_LIMIT_PCT) / 100.0 * $core_area - 1.0}]
+    set candidates {}
+    if {$used > $allowed} {
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^BUFx16f_ASAP7_75t_(S?L)$} $master -> vt]} { continue }
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} { continue }
+            set pin [get_pins [$inst getName]/Y]
+            set slew [get_property $pin slew_max]
+            if {$slew < 100 && [get_property $pin slack_max] > 50} {
+                lappend candidates [list $slew $inst BUFx12f_ASAP7_75t_$vt]
+            }
+        }
+    }
+    set downsized 0
+    foreach entry [lsort -real -index 0 $candidates] {
+        if {$used <= $allowed} { break }
+        lassign $entry slew inst smaller
+        set before_area [cell_area $inst]
+        replace_cell [$inst getName] $smaller
+        set used [expr {$used - $before_area + [cell_area $inst]}]
+        incr downsized
+    }
+    puts [format "Buffers sized down for area: %d, utilisation %.3f%%" $downsized [expr {100.0 * $used / $core_area}]]
+
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -94,6 +146,8 @@ for {set round 0} {$round <= $rounds} {incr round} {
     global_connect
     check_placement
 
+    # Extraction drops the router's patches, so the database is written first
+    write_db $::env(BUILD)/5_4_eco_slew.odb
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(BUILD)/5_4_eco_slew.spef
     read_spef -corner ss $::env(BUILD)/5_4_eco_slew.spef
@@ -105,6 +159,4 @@ if {$round == 0} {
     puts "Nothing to repair"
     file copy -force $::env(BUILD)/5_3_eco.odb $::env(BUILD)/5_4_eco_slew.odb
     file copy -force $::env(BUILD)/5_3_eco.spef $::env(BUILD)/5_4_eco_slew.spef
-} else {
-    write_db $::env(BUILD)/5_4_eco_slew.odb
 }
