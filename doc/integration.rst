@@ -358,8 +358,8 @@ each ``fakeram_256x64`` at 3 mW, each ``fakeregfile_128x64`` at 4 mW and the
 ``fakeram7_256x32`` at 2 mW. It is highest beside the elastic-store register
 files, at the centre east.
 
-8. Figures of the Base Revision
-===============================
+8. Figures of Both Revisions
+===========================
 
 The figures below are of the signed-off base revision, taken from the routed
 database of run r12. The clock arrival is the mean over the registers of each
@@ -386,8 +386,26 @@ registers on each interface to the arrival with the driver.
    Worst slack, both modes                             setup +9.8 ps, hold +3.2 ps               r12
    ==================================================  ========================================  =====
 
-The figures of the final revision are those of its own sign-off run, given in
-the run records.
+The final revision's figures below are of its routed database of run r13,
+taken the same way. Its registers arrive 3 to 6 ps later than the base's, so
+a top that takes the final revision balances to the final's figures.
+
+.. table:: Figures of the final revision
+
+   ==================================================  ========================================  =====
+   Figure                                              Value                                     Run
+   ==================================================  ========================================  =====
+   ``clk_core`` register arrival, from the pin         SS 227.3 ps, FF 152.1 ps                  r13
+   ``clk_cfg`` register arrival, from the pin          SS 71.3 ps, FF 44.8 ps                    r13
+   ``clk_core`` register arrival, with the driver      SS 238.1 ps, TT 185.4 ps, FF 157.8 ps     r13
+   ``clk_cfg`` register arrival, with the driver       SS 76.2 ps, TT 57.3 ps, FF 47.0 ps        r13
+   ``clk_core`` insertion, latest sink, SS             275.0 ps, macro clock pins included       r13
+   ``clk_core`` skew, SS                               38.6 ps                                   r13
+   Port registers against the mean, ``clk_core``, SS   at most 18.9 ps                           r13
+   Static IR drop, fed as in section 7.4               VDD 2.11%, VSS 1.91%                      r13
+   Power on the workload                               90.5 mW                                   r13
+   Worst slack, both modes                             setup +8.8 ps, hold +1.6 ps               r13
+   ==================================================  ========================================  =====
 
 9. Not Checked
 ==============

@@ -20,11 +20,22 @@ specification's uncertainty. Area is the standard-cell area without fill.
    r06    7b50880   GDS, sign-off   +25.7           0         +2.9       0         0           4,796
    r11    7b50880   GDS, sign-off   +16.8           0         +4.8       0         0           4,656
    r12    7b50880   GDS, sign-off   +9.8            0         +3.2       0         0           4,582
+   r13    7b50880   GDS, release    +9.8            0         +3.2       0         0           4,582
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
 
-The final revision of r12 (RTL patch of commit 2a15481) reached its GDS with
-setup +9.1 ps and hold +1.3 ps on the flow's extraction, at 47.98%; its
-sign-off row follows with its run.
+The final revision's RTL is the base's with the patch of commit 2a15481.
+
+.. table:: Runs of the final revision
+
+   =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
+   Run    RTL       Stage reached   Setup WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC         Area (um2)
+   =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
+   r12    2a15481   GDS, sign-off   +9.1            0         +1.3       0         0           5,051
+   r13    2a15481   GDS, release    +8.8            0         +1.6       0         0           5,054
+   =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
+
+Sign-off of the final in r12 failed ``electrical`` (73 slew misses); r13
+passes every check.
 
 (a) Router markers of the routing check, caused by patches dropped in the ECO
 stage (r04). The detailed router itself ended with none.

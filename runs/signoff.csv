@@ -17,16 +17,16 @@ hdlc_mapper,wire_length_um,217706
 hdlc_mapper_final,bench_control_ingress_words_per_kcycle,1000
 hdlc_mapper_final,bench_ingress_words_per_kcycle,1000
 hdlc_mapper_final,bench_mapped_latency_cycles,6
-hdlc_mapper_final,cell_area_um2,5051.1
+hdlc_mapper_final,cell_area_um2,5053.54
 hdlc_mapper_final,core_area_um2,19584.3
 hdlc_mapper_final,die_area_um2,20836.6
 hdlc_mapper_final,excepted_endpoints,324
 hdlc_mapper_final,exceptions,26
-hdlc_mapper_final,hold_slack_ns,0.001277
+hdlc_mapper_final,hold_slack_ns,0.001648
 hdlc_mapper_final,max_delays_ns,15.8889
 hdlc_mapper_final,period_ns,0.88888
-hdlc_mapper_final,power_mw,90.5556
-hdlc_mapper_final,setup_slack_ns,0.009138
+hdlc_mapper_final,power_mw,90.4929
+hdlc_mapper_final,setup_slack_ns,0.008792
 hdlc_mapper_final,synth_cells,31776
 hdlc_mapper_final,timed_endpoints,26422
-hdlc_mapper_final,wire_length_um,252691
+hdlc_mapper_final,wire_length_um,251210

@@ -13,76 +13,84 @@ control-frame inserter, built from the base's floorplan database.
 
 The picture shows the routed base revision (run r12), drawn
 from its database by `scripts/layout_picture.py`: cell density, the nine
-macros by name, the six reserved M7 bands and the pin edges.
+macros by name, the six reserved M7 bands and the pin edges. The final
+revision's picture, in the same outline, is `doc/layout_final.png` (run r13).
 
 ## Status
 
-The **base revision is signed off**: one `signoff run` of the routed base
-(run r12) gives SIGNOFF PASS for `hdlc_mapper`, 28 checks passing, and the
-project's own checks pass on it (clock-tree budget, Vt mix, scan flush,
-four-state run, floorplan with utilisation, abstract). Its figures are in
-`runs/signoff.csv`.
+**Both revisions are signed off.** Run r13 built both from an empty build
+folder in a clean checkout with `make signoff`, which gave SIGNOFF PASS for
+`hdlc_mapper` (27 checks) and for `hdlc_mapper_final`
+(28 checks), and the project's own checks and the identity script
+passed on both. `signoff run --release` passed on each revision, on the same routed
+databases (md5) in the working copy: `hdlc_mapper` (29 checks, sources of
+commit e0d86c4, which differ from the release only in flow scripts and the
+final's pending rows) and `hdlc_mapper_final` (30 checks, commit ed918a7).
+Release 1.0 is tagged v1.0 on the commit that records these results; its
+design, flow and sign-off files are those of commit ed918a7. The
+figures are in `runs/signoff.csv` and the record of run r13. The routed
+base of r13 is identical (md5 of database and netlist) to the one signed off
+in r12.
 
-The **final revision is built** from the base's floorplan database and routed
-at 47.98% against 48%, and `scripts/identity.py` shows its outline, pins,
-macros, M7 bands and supply grid identical to the base's. It is **not signed
-off**: its sign-off run (r12) passes 28 checks and fails `electrical` on 73
-pins over the slew limit, and its clock tree misses the plan's skew budget
-(50.2 ps against 40 ps). The slew stage added to the ECO after that run
-clears the slew misses on the final (commit 2b80f3b), and its reroute leaves
-one hold endpoint 0.35 ps short at FF (`signoff run --only electrical,slack,
-routing`). These stand in `signoff/pending` with their causes. Release 1.0 is
-not tagged.
+The release run was not one uninterrupted command. `make signoff` was started
+on commit cb176bc with no build folder, and stopped after the final's ECO
+stage, when a preview of the same database showed that the slew stage wrote
+its database after extraction and so lost the router's patches. The checkout
+was then brought to commit 06ea259 (slew stage corrected) and ed918a7
+(pending list emptied), and `make signoff` was run again in it, which redid
+the slew stage onward on both revisions and every check. The stages before
+the slew stage are unchanged between those commits, so their content hashes
+left them as built.
 
-Open items and listed misses:
+Listed misses and weaknesses:
 
-- Final revision, `electrical` of r12: 73 pins at up to 365.5 ps against
-  320 ps, after the ECO's area recovery sized a repair buffer with 62 loads
-  down to BUFx2. Repaired by the new slew stage; the stage's reroute then left
-  hold at FF -0.35 ps on one endpoint, which it does not repair yet.
-- Final revision, clock tree: skew 50.2 ps against 40 ps, insertion 286.1 ps;
-  the inserter's 16 gated word branches arrive latest, and the tree's
-  balancing of late leaves covers ungated leaves only. One attempt so far.
 - The mutant draw of seed 2 catches 25 of 30 (bar 26); its survivors 1, 6, 11
   and 98 are argued equivalent at the ports (run r08). The default draw,
-  which sign-off and CI run, passes (28 of 30, 17 of 20).
+  which sign-off and CI run, passes.
 - The inserter's known limit (interface, section 9.9): a frame whose last word
   is split with fewer than 8 escape bytes before its second half underruns
-  once on an empty store. A bench fault with the control credit at 26 words
-  instead of 32 was not caught.
-- `make signoff` was not run as one command from a clean checkout: the
-  base's sign-off and own checks were run by their make targets on the build
-  of run r12.
+  once on an empty store.
+- A bench fault with the inserter's credit at 26 words instead of 32 is not
+  caught by the final's bench. It is a real fault: a trial case outside the
+  bench, with the store drained at Cm 4 of P 120, the low watermark at 511,
+  escape-only client packets and escape-only control frames, overran the
+  store with a credit of 26 on four seeds of eight (a control frame started
+  on 26 free words right after nine escaped client words), and passed with
+  32 (least free count at a start 32, highest fill 250). The bench's control
+  runs drain the store at full rate and keep the watermark at 32, so none
+  holds the store at the client credit while escaped frames pass. The case
+  was not made deterministic and is not in the bench.
+- Throughput with the inserter on is measured at a 6,000-cycle interval
+  (interface, section 9.7).
+- The final's clock tree meets the plan's skew budget by 1.4 ps (38.6 ps
+  against 40 ps), and its utilisation lies 0.005 points under 48%.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each revision. The base figures are of run r12, the sign-off of the routed base built by
-the flow of commit f7d715f; the final revision's are of its routed database
-in the same run.
+figure of each revision, both from run r13 (`make signoff` on commits
+06ea259 and ed918a7, flow of commit 06ea259). Own-check figures are from the
+same databases.
 
-| Target | Specification | Base (r12) | Final (r12) |
+| Target | Specification | Base (r13) | Final (r13) |
 |---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps, all modes and corners | +9.1 ps |
-| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps worst | +1.3 ps |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps, all modes and corners | +8.8 ps, all modes and corners |
+| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps worst | +1.6 ps worst |
 | `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass |
 | Modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF |
-| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | in the SDC; port skew 13.2 ps | port skew 21.7 ps |
-| Utilisation | 44% at RTL freeze; final <= 48% | 43.57% placed, 45.58% routed | 47.98% routed |
+| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | in the SDC; port skew 13.2 ps | port skew 18.9 ps |
+| Utilisation | 44% at RTL freeze; final <= 48% | 43.57% placed, 45.58% routed | 47.99% routed (47.995%) |
 | Identity with the base | outline, pins, macros, grid | - | identical (`scripts/identity.py`), frozen check passes |
 | Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% |
 | Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% at the chip's feed points | VDD 2.11%, VSS 1.91% |
-| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on (design and bench checks of the final sources) |
+| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on |
 | Mapped latency | <= 7 cycles | 6 | 6 |
-| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 286.1 ps, 50.2 ps, open |
-| Size | about 50,000 placed instances (estimate) | 29,976 cells and 2,134 taps, estimate corrected | 31,776 cells at synthesis |
+| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps |
+| Size | about 50,000 placed instances (estimate) | 29,985 cells and 2,134 taps, estimate corrected | 32,813 cells and 2,134 taps |
 | Scan | full scan, 8 chains | 8 chains, flush passes | 8 chains, flush passes |
 | Coverage, mutants | 90%, 85% and 70% | 97.95% lines, 97.03% branches; 28 of 30, 17 of 20 | 98.14%, 97.44%; 28 of 30, 19 of 20 |
 | DRC, LVS, routing | kit deck, no class beyond a stock block | 0 markers, pass, 0 router markers | 0 markers, pass, 0 router markers |
-| Power | - | 89.4 mW on the workload (TT) | 90.6 mW |
-
-The final revision's figures are of its sign-off run in r12, which failed
-only `electrical`, before the slew stage of the ECO was added.
+| Power | - | 89.4 mW on the workload (TT) | 90.5 mW |
 
 ## Use
 
@@ -100,8 +108,10 @@ the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan check. `make` builds the base through placement
 into `build/base/`, `make finish` continues to the GDS, `make final` builds
 the final revision into `build/final/` from the base's floorplan database,
-and `make signoff` builds both, runs every check of `signoff` on each, the
-project's own checks on each, and the identity script. `make views` writes
+and `make signoff` builds the base's floorplan, then both flows side by side,
+runs every check of `signoff` on each, the project's own checks on each, and
+the identity script. From an empty build it took about four hours on 15
+cores (run r13). `make views` writes
 the hand-off views of a revision (`BUILD=build/final` for the final). Stages
 redo when the content of their inputs changes; `make adopt` records an
 existing build as made from the present sources. The unit testbenches run
