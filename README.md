@@ -86,7 +86,7 @@ same databases.
 | Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on |
 | Mapped latency | <= 7 cycles | 6 | 6 |
 | Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps |
-| Size | about 50,000 placed instances (estimate) | 29,985 cells and 2,134 taps, estimate corrected | 32,813 cells and 2,134 taps |
+| Size | about 50,000 placed instances (estimate) | 29,976 placed cells and 2,134 taps, estimate corrected | 32,804 placed cells and 2,134 taps |
 | Scan | full scan, 8 chains | 8 chains, flush passes | 8 chains, flush passes |
 | Coverage, mutants | 90%, 85% and 70% | 97.95% lines, 97.03% branches; 28 of 30, 17 of 20 | 98.14%, 97.44%; 28 of 30, 19 of 20 |
 | DRC, LVS, routing | kit deck, no class beyond a stock block | 0 markers, pass, 0 router markers | 0 markers, pass, 0 router markers |
