@@ -13,7 +13,7 @@
     "+test=registers,control_registers",
     "+test=core_reset,control_core_reset",
     "+test=cfg_reset,control_cfg_reset",
-    "+test=jc",
+    "+test=jc,control_credit",
     "+test=mixed +seed=5"
   ]
 }
