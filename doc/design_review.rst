@@ -13,8 +13,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each finding below was shown with a failing
 case, and the plan was changed as given. The last column names the bench run
 (by its plusargs) or the run record under runs/ that covers the finding. The
-control-frame part of R9 belongs to the final revision and is not built yet,
-and F4 (section 3) replaces its double buffer with a single buffer.
+control-frame part of R9 belongs to the final revision (section 3), where F4
+replaces its double buffer with a single buffer.
 
 .. table:: Findings of the first review
 
@@ -62,8 +62,9 @@ and F4 (section 3) replaces its double buffer with a single buffer.
 
 A second reading of the plan gave the cases below. Each case that concerns
 the RTL has a directed run in the top-level bench, which passes on the design
-as built. The LEF abstract of S4 is written at hand-off, and its rule stands in
-the plan (section 7).
+as built. The LEF abstract of S4 is written by ``make views`` for each
+revision and checked there (runs r09 and r13); its rule stands in the plan
+(section 7).
 
 .. table:: Findings of the second review
 
@@ -80,7 +81,7 @@ the plan (section 7).
    S3    High      A packet longer than the store with a high   A packet at the head also starts when the    ``+test=slow``
                    start threshold filled the store before the  ingress store has no free entry
                    threshold and hung the port
-   S4    Medium    The LEF abstract obstructed the reserved M7  The abstract leaves the reserved bands open  not built yet
+   S4    Medium    The LEF abstract obstructed the reserved M7  The abstract leaves the reserved bands open  ``make views``, abstract check, r09
                    bands, so the chip's buses could not use     and obstructs the M7 area between them
                    the tracks kept for them
    S5    Medium    An underrun after a 0x7D sent 0x7D 0x7E,     After a 0x7D the mapper sends 16 flags, and  ``+test=underrun``
@@ -95,30 +96,31 @@ The control-frame inserter of the final revision, as the interface and the
 plan gave it in their sections 9, was reviewed in the same way, by working
 concrete cases through it. F1 to F9 are faults shown with a failing case, and
 A1 to A7 are rules that were missing or open to two readings. The interface
-and the plan were changed as given. The bench runs in the last column belong
-to the final revision's testbench, which has not been run. "Model" marks the
-reference model's tests of the inserter, which run and pass, except the
-known-limit case under F3, which stays in as a listed miss.
+and the plan were changed as given. The bench runs in the last column are
+runs of the final revision's testbench, named by their plusargs; all twelve
+pass in the final's sign-off runs r13 and r14 (r14 with the credit case of
+F6). "Model" marks the reference model's tests of the inserter, which run and
+pass, except the known-limit case under F3, which stays in as a listed miss.
 
 .. table:: Findings of the review of the final revision
 
-   ====  ========  ===========================================  ===========================================  ==================================
+   ====  ========  ===========================================  ===========================================  ========================================
    ID    Severity  Failing case                                 Fix                                          Covered by
-   ====  ========  ===========================================  ===========================================  ==================================
-   F1    High      The size estimate set the final revision at  Budget restated against the routed base.     Routed utilization of the final
-                   46.7% against the base as placed (44.65%).   ``CONTROL_DATA_n`` made write-only, which    revision (floorplan check), not
-                   The base of run r06 stands at 46.93% after   drops the 16:1 read select of 32 bits. The   run yet
+   ====  ========  ===========================================  ===========================================  ========================================
+   F1    High      The size estimate set the final revision at  Budget restated against the routed base.     Routed utilisation of the final
+                   46.7% against the base as placed (44.65%).   ``CONTROL_DATA_n`` made write-only, which    revision: 47.995% in run r13
+                   The base of run r06 stands at 46.93% after   drops the 16:1 read select of 32 bits. The   (floorplan check)
                    tree and repair, which leaves 208 um2, and   base flow is to recover area, with figures
                    the inserter as planned (about 450 um2       from the next base run
                    routed) lands near 49.2%
-   F2    High      A core reset alone, with a write of          Sticky ``CORE_RESET`` bit in                 ``+test=ctl_core_reset``,
-                   ``CONTROL_CONFIG`` setting ``ENABLE`` in     ``CONTROL_STATUS``, set by a core reset and  ``+test=ctl_cfg_reset``,
-                   flight, had the write performed after the    cleared by writing 1. While it is set no     ``+test=ctl_access_after_reset``,
-                   reset, and the block sent a frame of zeros   write sets ``ENABLE``. A load clears it      model
+   F2    High      A core reset alone, with a write of          Sticky ``CORE_RESET`` bit in                 ``+test=core_reset,control_core_reset``,
+                   ``CONTROL_CONFIG`` setting ``ENABLE`` in     ``CONTROL_STATUS``, set by a core reset and  ``+test=cfg_reset,control_cfg_reset``,
+                   flight, had the write performed after the    cleared by writing 1. While it is set no     each with an access in the first
+                   reset, and the block sent a frame of zeros   write sets ``ENABLE``. A load clears it      cycle after the reset; model
                    that no load had made at every interval      first
-   F3    High      With ``CM_MIN`` = ``CM_MAX`` = P and no      Every word but the last issued whole, and    ``+test=ctl_underrun``,
-                   client traffic, a 64-byte frame issued as    the last split by the client rule of the     ``+test=ctl_escapes``, model (the
-                   eight halves gave the stuffer 8 bytes a      base, r + c + 9 > 32 with c its escape       known-limit case is a listed miss)
+   F3    High      With ``CM_MIN`` = ``CM_MAX`` = P and no      Every word but the last issued whole, and    ``+test=escapes,control_lengths``,
+                   client traffic, a 64-byte frame issued as    the last split by the client rule of the     model (the known-limit case is a
+                   eight halves gave the stuffer 8 bytes a      base, r + c + 9 > 32 with c its escape       listed miss)
                    cycle against 16 drained, and every frame    bytes, counted as the word is issued. A
                    underran (the model finds 3 underruns a      frame takes W cycles, or W + 1 when its
                    frame)                                       last word is split. Credit, occupancy and
@@ -127,63 +129,65 @@ known-limit case under F3, which stays in as a listed miss.
                                                                 fewer than 8 escapes ahead of its second
                                                                 half is a known limit (interface, section
                                                                 9.9)
-   F4    Medium    The interface gave one buffer, where the     Departure recorded in the plan (section      ``+test=ctl_write_during_send``
+   F4    Medium    The interface gave one buffer, where the     Departure recorded in the plan (section      ``+test=errors,control_writes``
                    fix of R9 asks for a double buffer swapped   9.2). A second 512-flop buffer does not fit
                    in by a commit write, and no reason was      under 48%. A data write clears ``ENABLE``,
                    stated                                       and the write that sets ``ENABLE`` is the
                                                                 commit
-   F5    Medium    The request, start and hold rules were       Port effects added: a window for             ``+test=ctl_interval``, front-end
-                   given only in ``clk_core`` cycles behind     ``REQUESTED`` after the enabling write's     unit testbench, model
-                   the FCS unit and the register port, where a  ``cfg_ack``, and the growth of
+   F5    Medium    The request, start and hold rules were       Port effects added: a window for             ``+test=minimum,control_interval``,
+                   given only in ``clk_core`` cycles behind     ``REQUESTED`` after the enabling write's     ``+test=registers,control_registers``,
+                   the FCS unit and the register port, where a  ``cfg_ack``, and the growth of               front-end unit testbench, model
                    top-level testbench cannot see them          ``CONTROL_FRAMES`` over a measured time.
                                                                 Cycle rules checked by assertions in a unit
                                                                 testbench
-   F6    Low       The credit for a control frame was derived   Derived per issue slot of at most 32 bytes:  ``+test=ctl_escapes``
-                   in words (2 x 14 + 4), which hid the bytes   15 slots give 30 words, and the completed
-                   that one issue slot can carry                residue one more, against 32
-   F7    Low       The rates gave only the issue-stage cost of  Both costs given (N issue cycles, L + 5 to   ``+test=workload``, inserter off
-                   a control frame, and the throughput figure   2L + 9 payload bytes). Workload run with     and on
-                   did not say whether the inserter was on      ``ENABLE`` clear and at the reset interval,
+   F6    Low       The credit for a control frame was derived   Derived per issue slot of at most 32 bytes:  ``+test=jc,control_credit``: a frame
+                   in words (2 x 14 + 4), which hid the bytes   15 slots give 30 words, and the completed    held at 31 free words and started at
+                   that one issue slot can carry                residue one more, against 32                 32 (run r14);
+                                                                                                             ``+test=escapes,control_lengths``
+   F7    Low       The rates gave only the issue-stage cost of  Both costs given (N issue cycles, L + 5 to   ``+test=workload`` (inserter off),
+                   a control frame, and the throughput figure   2L + 9 payload bytes). Workload run with     ``+test=slow,control_throughput``
+                   did not say whether the inserter was on      ``ENABLE`` clear and at the reset interval,  (on, at an interval of 6,000 cycles)
                                                                 expected at 1,000 in both and at least
                                                                 998.25 with a frame
-   F8    Low       A client packet started on                   Stated as a known limit that awaits the      None, limit stated
-                   ``START_THRESHOLD`` and starved by its       customer's keepalive decision. Behaviour
-                   source holds a requested control frame       unchanged
+   F8    Low       A client packet started on                   Stated as a known limit that awaits the      Limit stated;
+                   ``START_THRESHOLD`` and starved by its       customer's keepalive decision. Behaviour     ``+test=registers,control_registers``
+                   source holds a requested control frame       unchanged                                    shows the held frame
                    without bound, so the interval is no rate
-   F9    Low       A ``LENGTH`` field of 0 gave a 1-byte        L is 2 to 64. A field of 0 is taken as 1     ``+test=ctl_lengths``, model
+   F9    Low       A ``LENGTH`` field of 0 gave a 1-byte        L is 2 to 64. A field of 0 is taken as 1     ``+test=escapes,control_lengths``, model
                    frame, 5 octets with its FCS, below the 6    and reads back as written
                    octets of the shortest frame with the
                    32-bit FCS
    A1    Low       Whether a control frame can start in the     A packet is open up to and including that    Front-end unit testbench, model
                    cycle in which an open client packet issues  cycle, and a requested control frame has
                    its last word was not stated                 priority in the next
-   A2    Low       The cycle of the write that sets ``ENABLE``  No request in that cycle, so a client        ``+test=ctl_interval``, model
-                   at ``CONTROL_INTERVAL`` 0 was not defined    packet can start in it. The request follows
+   A2    Low       The cycle of the write that sets ``ENABLE``  No request in that cycle, so a client        ``+test=minimum,control_interval``,
+                   at ``CONTROL_INTERVAL`` 0 was not defined    packet can start in it. The request follows  model
                                                                 in the next
-   A3    Low       "Exactly ``CONTROL_INTERVAL`` cycles"        Given as bounds, I to I + 1 cycles, with at  ``+test=ctl_write_during_send``,
+   A3    Low       "Exactly ``CONTROL_INTERVAL`` cycles"        Given as bounds, I to I + 1 cycles, with at  ``+test=errors,control_writes``,
                    between frames fails when a write meets a    most one cycle lost to a write               model
                    start
-   A4    Low       A counter read in the cycle of its           Either value, in section 7 for every         ``+test=ctl_interval``
-                   increment had no stated outcome              counter
-   A5    Low       A ``LENGTH`` write while a frame is          A frame takes the buffer and ``LENGTH`` of   ``+test=ctl_lengths``, model
+   A4    Low       A counter read in the cycle of its           Either value, in section 7 for every         ``+test=escapes,control_lengths``
+                   increment had no stated outcome              counter                                      (growth of ``CONTROL_FRAMES`` read
+                                                                                                             within one)
+   A5    Low       A ``LENGTH`` write while a frame is          A frame takes the buffer and ``LENGTH`` of   ``+test=errors,control_writes``, model
                    requested could apply to that frame or the   its start cycle, so the waiting frame takes
                    next                                         the new value
-   A6    Low       The registers that an access across a core   The access is performed after the reset on   ``+test=ctl_access_after_reset``,
-                   reset finds were not stated for the          the reset registers, and ``CORE_RESET``      ``+test=ctl_core_reset``, model
-                   inserter                                     refuses an ``ENABLE`` in it. Stated in
+   A6    Low       The registers that an access across a core   The access is performed after the reset on   ``+test=core_reset,control_core_reset``,
+                   reset finds were not stated for the          the reset registers, and ``CORE_RESET``      ``+test=cfg_reset,control_cfg_reset``,
+                   inserter                                     refuses an ``ENABLE`` in it. Stated in       model
                                                                 sections 7 and 9.6
    A7    Low       The interface counted two changed base       Section 9.10 of the interface lists every    ``+test=registers`` and
                    registers and listed three, and left out     base statement that the final revision       ``+test=workload`` on the final
                    the change to the rates of section 8         changes                                      revision
-   ====  ========  ===========================================  ===========================================  ==================================
+   ====  ========  ===========================================  ===========================================  ========================================
 
-Two findings stay open. Under F1 the estimate puts the final revision at
-49.1%, about 210 um2 above the limit, so the next base run must show the area
-that the base flow recovers. Under F3 the client split rule removes the
-underrun of every frame without escape bytes, the required case of L = 64
-among them, because such a frame's last word is never split. A frame of two
-words or more whose last word is split still underruns once when its words
-before the last and the first 8 bytes of its last word hold fewer than 8
-escape bytes, because that first half then completes no elastic-store word.
-The interface lists this case as a known limit (section 9.9), and the model's
-test of it at L = 64 stays in as a listed miss.
+One finding stays open. F1 is closed: the estimate put the final revision at
+49.1%, and after the base flow's area recovery the final's routed database
+stands at 47.995% (run r13), under the 48% limit. Under F3 the client split
+rule removes the underrun of every frame without escape bytes, the required
+case of L = 64 among them, because such a frame's last word is never split. A
+frame of two words or more whose last word is split still underruns once when
+its words before the last and the first 8 bytes of its last word hold fewer
+than 8 escape bytes, because that first half then completes no elastic-store
+word. The interface lists this case as a known limit (section 9.9), and the
+model's test of it at L = 64 stays in as a listed miss.

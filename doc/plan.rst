@@ -550,12 +550,12 @@ table gives the budget from the base of run r06.
    ======================================  ===========  =========
 
 The base placed at 44.65%, and the tree and repair added 2.28%, so the 3.35%
-that placement alone seemed to leave is in fact 1.07%. The base flow is being
-changed to recover area, and its figures will come from the next base run.
+that placement alone seemed to leave is in fact 1.07%. The base flow was then
+changed to recover area; the outcome is given below (run r12).
 
 The table estimates the inserter's cells from its parts, with the buffers and
-inverters taken at the base's share of 22%. No run of the final revision is
-recorded yet.
+inverters taken at the base's share of 22%. The estimate was made before the
+final revision was built; its routed figures follow below.
 
 .. table:: Cells added by the inserter (estimate)
 
@@ -585,8 +585,8 @@ of the last word accounts for 140 cells and 14 um2 of it. The base grew by
 um2, or 2.15% of the core. The final revision is thus estimated at 49.1%,
 about 210 um2 above the limit. The write-only buffer already saves about 380
 cells (37 um2 at synthesis) of the 16:1 select of 32 bits that a readable
-buffer needs. The final revision fits only if the next base run recovers about
-210 um2, or the inserter is made smaller still.
+buffer needs. The final revision would fit only if the base flow recovered
+about 210 um2, or the inserter were made smaller still.
 
 The base flow was changed to recover that area: taps without end caps (50
 um2), no BUFx24 in repair, a 5 ps hold margin with the kit's delay cells,

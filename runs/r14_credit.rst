@@ -1,0 +1,126 @@
+.. ============================================================================
+.. r14_credit.rst : bench case for the inserter's credit, final sign-off
+.. ============================================================================
+
+r14: Credit of a Control Frame
+==============================
+
+Run r13 left one bench fault of the final revision uncaught: the inserter's
+credit at 26 free words instead of 32 (``CREDIT`` in the inserter, a change
+to the final's RTL patch made for the trial only). This run adds a bench case
+that catches it, and signs the final revision off again with it. The RTL and
+the flow are those of r13; a dry run of the final's flow after the new bench
+patch listed no stage to redo.
+
+The rule
+--------
+
+A requested control frame starts in the first cycle in which no client
+packet is open, the issue stage is not empty behind a split word, no write to
+the inserter's registers is performed, and the elastic store has at least 32
+free words in the count that the ingress credit uses (hdlc_mapper Transmit
+Mapper: Interface, section 9.4). The count is ``es_free_words``, 256 less the
+fill that ``STATUS`` reads once nothing is in flight.
+
+Overrun cases tried first
+-------------------------
+
+The first cases tried to make the store overrun with a credit of 26. A round
+stored the tail of an open client packet, L words of escape octets only,
+behind 25 free words with Cm at 0, so that the client credit held it,
+requested a frame of 64 escape octets, and then let Cm at 1 drain one word a
+frame. At 26 free words the tail left in L consecutive cycles and, with the
+credit at 26, the frame started in the cycle after the tail's last word. A
+trace of the issue stage and the store's writes (a bound probe, kept out of
+the bench) showed the first write of an issued word 7 cycles after its issue,
+so a frame start sees the count without the words of the 8 cycles before it.
+With the low watermark at 511, so that every closing flag completes its word,
+the store's fill, read through ``STATUS``, peaked at:
+
+.. table:: Highest fill after the frame, tail of L escaped words
+
+   =====  =============  =============
+   L      Credit 26      Credit 32
+   =====  =============  =============
+   6      252            244
+   7      254            245
+   8      256            247
+   9      249            249
+   10     251            251
+   11     250            250
+   =====  =============  =============
+
+With L = 8 the credit of 26 fills the store to exactly its 256 words: 8
+escaped words make 16 words, their FCS and flag one more, and the frame 9.
+No residue ahead of the tail (0 to 15 octets were tried) adds a word, and the
+receiver found every octet in these rounds.
+
+The trial case of r13 (README) does overrun the store. Its kept patch had
+lost the write of ``ES_LOW_WATERMARK``; with it restored (Cm 4 of P 120,
+escape-only client packets of 120 to 400 octets queued ahead, escape-only
+frames of 64 octets at an interval of 500, 40 frames), seeds 1 to 8 gave:
+
+.. code-block:: text
+
+   credit 26  seeds 1, 2, 3, 4, 6 BENCH FAIL, e.g. seed 1 at cycle 5638:
+              packet 5: stuffed octet after 49 packet octets received 0x17, sent 0x7d
+              seeds 5, 7, 8 BENCH PASS
+   credit 32  seeds 1 to 8 BENCH PASS
+
+The probe's trace of seed 1 shows the cause: a client burst of 9 escaped
+words, all issued while the count read 26, with the frame started in the
+next cycle. Their 18 words, the FCS and flag word and the frame's 9 words,
+27 in all, went into 26 free words. The count wrapped to 511, and the client
+credit then let the next packet's words through onto unread words. In the
+deterministic rounds above, a frame behind a tail of 9 words did not start,
+because the count had taken the tail's first write by the time it decided;
+the trial met a cycle in which 9 words were still uncounted. Because the overrun needs a burst, a packet end and a request to meet in one
+cycle, the case below judges the start rule itself, which holds in every
+cycle.
+
+The case
+--------
+
+``+test=control_credit`` (run with ``+test=jc``) holds Cm at 0, so that the
+count is exact and static, and sets ``ES_LOW_WATERMARK`` to 511. A client
+packet of W plain words, with its opening flag, FCS and closing flag, fills
+W + 1 words. Two rounds:
+
+* W = 224: 31 free words. A frame is requested (``REQUESTED`` reads 1) and
+  for 1,000 cycles ``CONTROL_FRAMES`` must not grow.
+* W = 223: 32 free words. The frame must start: ``CONTROL_FRAMES`` grows
+  within 1,000 cycles. At ``CONTROL_INTERVAL`` 0 a second frame follows the
+  first before the count holds the first one's words, which section 9.4
+  allows, so the case asks for growth, not for one frame.
+
+Cm at 120 then drains the store, and the frames and the packet are checked
+by the receiver as in every run.
+
+The case was built with the final's patched RTL at the inserter's credit of
+26, 32 and 33 (Verilator, -O0, the bench's files), and run as
+``+test=jc,control_credit``:
+
+.. code-block:: text
+
+   credit 26  BENCH FAIL cycle 3889: CONTROL_FRAMES grows by 3 with 31 free words
+   credit 32  31 free words: CONTROL_FRAMES grows by 0
+              32 free words: CONTROL_FRAMES grows by 2
+              BENCH PASS
+   credit 33  BENCH FAIL cycle 6772: no control frame starts with 32 free words
+
+A first version found the start at 32 by polling ``STATUS`` while Cm 1
+drained the store; it caught 26 but passed 33, since the fill of 223 at which
+that start came lasted less than one poll. It was replaced before the
+sign-off run below (commit cab2caa).
+
+Sign-off of the final
+---------------------
+
+Not yet run at this commit. The build folder of r13 was lost with its
+machine, so both revisions are built again from an empty folder by ``make
+signoff``; the figures follow when that run ends.
+
+Open
+----
+
+* The seed-2 mutant draw of the base stays at 25 of 30 (run r08).
