@@ -113,6 +113,50 @@ drained the store; it caught 26 but passed 33, since the fill of 223 at which
 that start came lasted less than one poll. It was replaced before the
 sign-off run below (commit cab2caa).
 
+Second draw of mutants on the final
+-----------------------------------
+
+``signoff run signoff/hdlc_mapper_final.toml --only mutants --seed 2 -j 4``
+was run on the final's sources with the new bench (commit 8490ded):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1323 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved
+         equivalent, 1 set aside)
+
+The control-logic draw passes, 19 of 20 (two more proved equivalent). The
+draw over all modules is one mutant short, as the base's seed-2 draw is (run
+r08). Its survivors were read from ``mutants.csv`` and the RTL; each is of a
+kind that r05 or r08 traced on the base. The reasons below are argued from
+the RTL, not proved, and no test was added for them.
+
+.. table:: Survivors of the final's seed-2 draw
+
+   =======  ========================================  ================================================
+   No.      Mutant                                    Reason, as argued
+   =======  ========================================  ================================================
+   1        Reset value of the mapper's sample-point  As survivor 1 of r08: the first cycle after
+            flag set to 1                             reset copies values that the reset has just set
+   2        Escape count of a last word raised by 1   As survivors 2 and 12 of r08: a last word at the
+            in the head's split decision              split bound is split with no need, and the bubble
+                                                      moves later words by a cycle, which the
+                                                      specification leaves free
+   7        Expanded length 4 lost from the low       As survivor 6 of r08: every segment holds at
+            select of the stuffer                     least 6 bytes
+   13       Byte select of a first-half segment       As survivor 11 of r08: the byte is beyond the
+            changed in bit 4                          segment's length, and is written over or
+                                                      replaced by a flag
+   14       Escape count of an ingress word raised    As survivors 2 and 12 of r08: split words that
+                                                      need no split
+   97       Register-file write enable stuck on       As survivor 17 of r05: the rewrite lands on the
+            (control draw)                            entry past the last word. With the inserter the
+                                                      highest fill seen is 251 (section above, credit
+                                                      32), still under 255
+   100      Accumulator takes the expanded ends-flag  As survivor 98 of r08
+            also in idle cycles (control draw)
+   =======  ========================================  ================================================
+
 Sign-off of the final
 ---------------------
 
