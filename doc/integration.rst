@@ -48,7 +48,9 @@ never reruns the flow. The table gives the files.
                                     out, and the nine memory macros are kit cells
    ``hdlc_mapper_SS.lib``           Timing model at SS (0.63 V, 100 C), functional mode
    ``hdlc_mapper_FF.lib``           Timing model at FF, functional mode
-   ``hdlc_mapper_<corner>.spef``    Parasitics of the routed block, for SS, TT and FF
+   ``hdlc_mapper_<corner>.spef``    Parasitics of the routed block, for SS, TT and FF. The kit
+                                    gives one set of RC rules for every corner, so the three
+                                    files are identical (manifest)
    ``hdlc_mapper_func.sdc``         Functional constraints, as read on the built clock tree
    ``hdlc_mapper_shift.sdc``        Scan shift constraints, as read on the built clock tree
    ``manifest.txt``                 SHA-256 of every view and of the database they came from
@@ -359,7 +361,7 @@ each ``fakeram_256x64`` at 3 mW, each ``fakeregfile_128x64`` at 4 mW and the
 files, at the centre east.
 
 8. Figures of Both Revisions
-===========================
+============================
 
 The figures below are of the signed-off base revision, taken from the routed
 database of run r12. The clock arrival is the mean over the registers of each
