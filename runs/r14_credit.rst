@@ -157,14 +157,66 @@ the RTL, not proved, and no test was added for them.
             also in idle cycles (control draw)
    =======  ========================================  ================================================
 
-Sign-off of the final
----------------------
+Sign-off of both revisions
+--------------------------
 
-Not yet run at this commit. The build folder of r13 was lost with its
-machine, so both revisions are built again from an empty folder by ``make
-signoff``; the figures follow when that run ends.
+The build folder of r13 was lost with its machine, so ``make signoff`` built
+both revisions again from an empty build folder, in the working copy at
+commit 8490ded (13:10 to 15:37, 2 h 27 min on 15 cores; the base's stages
+took 52 min and the final's 80 min). The commits made while it ran change
+only run records and notes. The seed-2 draw above, the base's release run
+and the views of both revisions ran beside it.
+
+.. code-block:: text
+
+   SIGNOFF PASS hdlc_mapper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hdlc_mapper_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   IDENTITY PASS   (outline 2, pins 390, macros 9, obstructions 6, grid VDD 24903, grid VSS 25535)
+
+   final  bench 16 of 16 (run test=jc,control_credit: BENCH PASS)
+          lines 98.144 % (899 of 916), branches 97.444 % (305 of 313)
+          mutants 28 of 30 and 19 of 20 (default draw)
+
+Every figure that ``--record`` wrote to ``runs/signoff.csv`` equals that of
+r13 for both revisions (the file is unchanged), so the rebuilt databases give
+the signed-off figures: setup +9.768 ps and +8.792 ps, hold +3.188 ps and
++1.648 ps, cell area 4,581.6 and 5,053.5 um2, wire length 217,706 and
+251,210 um. The own checks passed on both revisions with the figures of r13:
+
+.. table:: Own checks of r14
+
+   ==================  =========================================  =========================================
+   Check               Base                                       Final
+   ==================  =========================================  =========================================
+   Clock tree          PASS, insertion 267.1 ps, skew 37.1 ps     PASS, insertion 275.0 ps, skew 38.6 ps
+   Vt mix              PASS, 5.8% SLVT                            PASS, 8.1% SLVT
+   Scan flush          PASS, 8 chains                             PASS, 8 chains
+   Four-state run      PASS                                       PASS
+   Floorplan, final    PASS, 45.58%                               PASS, 47.99%
+   Identity            PASS, both databases                       -
+   ==================  =========================================  =========================================
+
+``make views`` built the views of both revisions, and the abstract check
+passed on each. The mean register arrivals from the clock pin are those of
+r12 and r13: base ``clk_core`` SS 221.2 ps, FF 148.4 ps; final SS 227.3 ps,
+FF 152.1 ps. The three SPEF files of a revision are identical, since the kit
+has one set of RC rules for every corner.
+
+``signoff run --release`` was run on each revision on the same databases,
+in the working copy at commit 77c94fe, whose design, bench and flow files
+equal those of 8490ded:
+
+.. code-block:: text
+
+   SIGNOFF PASS hdlc_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hdlc_mapper_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Open
 ----
 
-* The seed-2 mutant draw of the base stays at 25 of 30 (run r08).
+* The seed-2 mutant draw stays at 25 of 30 on both revisions (runs r08 and
+  r14); its survivors are argued, not proved, to change no port or only
+  timing that the specification leaves free.
+* The credit case judges the start rule with nothing draining. The overrun
+  that a credit of 26 causes was reproduced only by the trial case, outside
+  the bench.

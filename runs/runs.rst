@@ -21,6 +21,7 @@ specification's uncertainty. Area is the standard-cell area without fill.
    r11    7b50880   GDS, sign-off   +16.8           0         +4.8       0         0           4,656
    r12    7b50880   GDS, sign-off   +9.8            0         +3.2       0         0           4,582
    r13    7b50880   GDS, release    +9.8            0         +3.2       0         0           4,582
+   r14    7b50880   GDS, release    +9.8            0         +3.2       0         0           4,582
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
 
 The final revision's RTL is the base's with the patch of commit 2a15481.
@@ -32,10 +33,13 @@ The final revision's RTL is the base's with the patch of commit 2a15481.
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
    r12    2a15481   GDS, sign-off   +9.1            0         +1.3       0         0           5,051
    r13    2a15481   GDS, release    +8.8            0         +1.6       0         0           5,054
+   r14    2a15481   GDS, release    +8.8            0         +1.6       0         0           5,054
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
 
 Sign-off of the final in r12 failed ``electrical`` (73 slew misses); r13
-passes every check.
+passes every check. r14 built both revisions again from an empty build
+folder, with the final's bench case for the inserter's credit, and gave the
+figures of r13.
 
 (a) Router markers of the routing check, caused by patches dropped in the ECO
 stage (r04). The detailed router itself ended with none.

@@ -18,48 +18,39 @@ revision's picture, in the same outline, is `doc/layout_final.png` (run r13).
 
 ## Status
 
-**Both revisions are signed off.** Run r13 built both from an empty build
-folder in a clean checkout with `make signoff`, which gave SIGNOFF PASS for
-`hdlc_mapper` (27 checks) and for `hdlc_mapper_final`
-(28 checks), and the project's own checks and the identity script
-passed on both. `signoff run --release` passed on each revision, on the same routed
-databases (md5) in the working copy: `hdlc_mapper` (29 checks, sources of
-commit e0d86c4, which differ from the release only in flow scripts and the
-final's pending rows) and `hdlc_mapper_final` (30 checks, commit ed918a7).
-Release 1.0 is tagged v1.0 on the commit that records these results; its
-design, flow and sign-off files are those of commit ed918a7. The
-figures are in `runs/signoff.csv` and the record of run r13. The routed
-base of r13 is identical (md5 of database and netlist) to the one signed off
-in r12.
+**Both revisions are signed off.** Run r14 built both from an empty build
+folder with `make signoff` on commit 8490ded, which gave SIGNOFF PASS for
+`hdlc_mapper` (28 checks) and for `hdlc_mapper_final` (29 checks, with the
+bench case for the inserter's credit), and the project's own checks and the
+identity script passed on both. Every figure it recorded equals that of run
+r13, so `runs/signoff.csv` is unchanged. `signoff run --release` then passed
+on the same databases for `hdlc_mapper` (29 checks) and `hdlc_mapper_final`
+(30 checks), on commit 77c94fe, whose sources equal those of 8490ded.
+The record of run r14 gives the figures and the seed-2 mutant draw of the
+final.
 
-The release run was not one uninterrupted command. `make signoff` was started
-on commit cb176bc with no build folder, and stopped after the final's ECO
-stage, when a preview of the same database showed that the slew stage wrote
-its database after extraction and so lost the router's patches. The checkout
-was then brought to commit 06ea259 (slew stage corrected) and ed918a7
-(pending list emptied), and `make signoff` was run again in it, which redid
-the slew stage onward on both revisions and every check. The stages before
-the slew stage are unchanged between those commits, so their content hashes
-left them as built.
+Release 1.0 is tagged v1.0 on commit 2e6584e, which records run r13: `make
+signoff` in a clean checkout (started on commit cb176bc and resumed on
+ed918a7 after the slew stage was corrected, see the record of r13), and
+`signoff run --release` on each revision. The commits after it add the
+bench case for the credit (`+test=jc,control_credit`) and notes; the RTL,
+constraints, flow and layouts are those of 1.0. Release 1.0.1 is tagged
+v1.0.1 on the commit that records run r14.
 
 Listed misses and weaknesses:
 
-- The mutant draw of seed 2 catches 25 of 30 (bar 26); its survivors 1, 6, 11
-  and 98 are argued equivalent at the ports (run r08). The default draw,
-  which sign-off and CI run, passes.
+- The mutant draw of seed 2 catches 25 of 30 (bar 26) on each revision. The
+  survivors are argued, not proved, equivalent at the ports or to move only
+  timing that the specification leaves free (runs r08 and r14), and no test
+  answers them. The default draw, which sign-off and CI run, passes.
 - The inserter's known limit (interface, section 9.9): a frame whose last word
   is split with fewer than 8 escape bytes before its second half underruns
   once on an empty store.
-- A bench fault with the inserter's credit at 26 words instead of 32 is not
-  caught by the final's bench. It is a real fault: a trial case outside the
-  bench, with the store drained at Cm 4 of P 120, the low watermark at 511,
-  escape-only client packets and escape-only control frames, overran the
-  store with a credit of 26 on four seeds of eight (a control frame started
-  on 26 free words right after nine escaped client words), and passed with
-  32 (least free count at a start 32, highest fill 250). The bench's control
-  runs drain the store at full rate and keep the watermark at 32, so none
-  holds the store at the client credit while escaped frames pass. The case
-  was not made deterministic and is not in the bench.
+- The bench case for the inserter's credit judges the start rule (a frame
+  held at 31 free words, started at 32) with nothing draining; it catches a
+  credit of 26 and of 33. The overrun that a credit of 26 causes needs a
+  client burst, a packet end and a request in one cycle, and was reproduced
+  only by a trial case outside the bench (run r14).
 - Throughput with the inserter on is measured at a 6,000-cycle interval
   (interface, section 9.7).
 - The final's clock tree meets the plan's skew budget by 1.4 ps (38.6 ps
@@ -68,11 +59,11 @@ Listed misses and weaknesses:
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each revision, both from run r13 (`make signoff` on commits
-06ea259 and ed918a7, flow of commit 06ea259). Own-check figures are from the
-same databases.
+figure of each revision, from run r14 (`make signoff` on commit 8490ded from
+an empty build), whose figures all equal those of run r13 (release 1.0).
+Own-check figures are from the same databases.
 
-| Target | Specification | Base (r13) | Final (r13) |
+| Target | Specification | Base (r14) | Final (r14) |
 |---|---|---|---|
 | `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps, all modes and corners | +8.8 ps, all modes and corners |
 | Hold at SS and FF, 8 ps | >= 0 | +3.2 ps worst | +1.6 ps worst |
@@ -110,8 +101,8 @@ into `build/base/`, `make finish` continues to the GDS, `make final` builds
 the final revision into `build/final/` from the base's floorplan database,
 and `make signoff` builds the base's floorplan, then both flows side by side,
 runs every check of `signoff` on each, the project's own checks on each, and
-the identity script. From an empty build it took about four hours on 15
-cores (run r13). `make views` writes
+the identity script. From an empty build it took 2 h 27 min on 15
+cores (run r14). `make views` writes
 the hand-off views of a revision (`BUILD=build/final` for the final). Stages
 redo when the content of their inputs changes; `make adopt` records an
 existing build as made from the present sources. The unit testbenches run
