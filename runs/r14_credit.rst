@@ -211,6 +211,16 @@ equal those of 8490ded:
    SIGNOFF PASS hdlc_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS hdlc_mapper_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Own checks after the run
+------------------------
+
+The scan-flush check and the four-state run now take their benches' port
+declarations from the netlist (``Netlist.port_declarations`` in
+``scripts/netlist.py``) instead of a list written twice. Both were run again
+on both routed revisions and pass with the figures above (2,396 scan bits
+and 373 samples checked on the final). With ``scan_en`` held low the flush
+check fails (``SCAN FLUSH FAIL: the shifted pattern did not arrive``).
+
 Open
 ----
 

@@ -72,3 +72,19 @@ class Netlist:
                 for index, name in sorted(bits.items()):
                     connections.append(f".\\{name} ({base}[{index}])")
         return connections
+
+    def port_declarations(self, initial):
+        # Testbench signals for every port: inputs as logic at the given
+        # starting value (0 where none is given), outputs as wires
+        declarations = []
+        for base, (direction, width, bits) in sorted(self.bus_ports().items()):
+            scalar = bits is not None and width == 1 and bits.get(0) == base
+            vector = "" if scalar else f"[{width - 1}:0] "
+            if direction == "input":
+                declarations.append(f"logic {vector}{base} = {initial.get(base, 0)};")
+            else:
+                declarations.append(f"wire {vector}{base};")
+        unknown = set(initial) - set(self.bus_ports())
+        if unknown:
+            raise SystemExit(f"no such port in the netlist: {', '.join(sorted(unknown))}")
+        return declarations

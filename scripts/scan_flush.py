@@ -81,23 +81,10 @@ for chain, (flops, inversions) in chains.items():
 cycles = max(latency.values()) + 200
 expected = ", ".join(f"{(len(chains[k][0]) + chains[k][1]) % 2}" for k in range(CHAINS))
 delays = ", ".join(str(latency[k]) for k in range(CHAINS))
+ports = "\n  ".join(netlist.port_declarations({"rst_core_n": 1, "rst_cfg_n": 1, "scan_en": 1}))
 bench = f"""`timescale 1ns/10ps
 module scan_flush_tb;
-  logic clk_core = 0, clk_cfg = 0;
-  logic rst_core_n = 1, rst_cfg_n = 1, scan_en = 1;
-  logic in_valid = 0, in_sop = 0, in_eop = 0, in_err = 0;
-  logic [127:0] in_data = 0;
-  logic [3:0] in_empty = 0;
-  logic odu_frame_start = 0, odu_slot_req = 0;
-  logic cfg_req = 0, cfg_write = 0;
-  logic [7:0] cfg_addr = 0;
-  logic [31:0] cfg_wdata = 0;
-  logic [7:0] scan_in = 0;
-  wire in_ready, odu_data_valid, cfg_ack;
-  wire [127:0] odu_data;
-  wire [23:0] odu_jc;
-  wire [31:0] cfg_rdata;
-  wire [7:0] scan_out;
+  {ports}
   int parity [8] = '{{{expected}}};
   int delay [8] = '{{{delays}}};
   logic sent [8][{cycles + 1}];

@@ -17,23 +17,10 @@ netlist = Netlist(netlist_path)
 # Every flop and memory word starts unknown. Both resets are asserted
 # together, and from the fifth edge of each clock on, no control output may
 # be unknown, through reset release, traffic and one register read.
+ports = "\n  ".join(netlist.port_declarations({"rst_core_n": 0, "rst_cfg_n": 0, "scan_en": 0}))
 bench = f"""`timescale 1ns/10ps
 module x_check_tb;
-  logic clk_core = 0, clk_cfg = 0;
-  logic rst_core_n = 0, rst_cfg_n = 0, scan_en = 0;
-  logic in_valid = 0, in_sop = 0, in_eop = 0, in_err = 0;
-  logic [127:0] in_data = 0;
-  logic [3:0] in_empty = 0;
-  logic odu_frame_start = 0, odu_slot_req = 0;
-  logic cfg_req = 0, cfg_write = 0;
-  logic [7:0] cfg_addr = 0;
-  logic [31:0] cfg_wdata = 0;
-  logic [7:0] scan_in = 0;
-  wire in_ready, odu_data_valid, cfg_ack;
-  wire [127:0] odu_data;
-  wire [23:0] odu_jc;
-  wire [31:0] cfg_rdata;
-  wire [7:0] scan_out;
+  {ports}
   int core_edges = 0, cfg_edges = 0, unknown = 0, checked = 0, acks = 0;
 
   {netlist.top} dut ({", ".join(netlist.port_connections())});
