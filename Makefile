@@ -116,6 +116,9 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+ifdef ECO_START_BUILD
+include flow/eco_fix.mk
+endif
 include flow/views.mk
 
 # ============================================================================
@@ -135,12 +138,37 @@ final: final_sources $(BUILD)/2_floorplan.odb
 	+$(FINAL_MAKE) finish
 
 # ============================================================================
+# Release 1.1: the start rule as an ECO on each revision's routed database
+# ============================================================================
+# Each ECO build takes its sources from eco/apply_fix.sh, synthesises them
+# for sign-off's files.synth, and changes release 1.0's routed database
+# (flow/eco_fix.mk). The final keeps 6 um2 of room under its utilisation
+# limit for a later change.
+BASE_ECO_BUILD  = build/base_eco
+FINAL_ECO_BUILD = build/final_eco
+BASE_ECO_MAKE   = $(MAKE) BUILD=$(BASE_ECO_BUILD) ECO_START_BUILD=$(BUILD) ECO_REVISION=base \
+                  DESIGN_JSON=$(BASE_ECO_BUILD)/src/design.json SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml
+FINAL_ECO_MAKE  = $(MAKE) BUILD=$(FINAL_ECO_BUILD) ECO_START_BUILD=$(FINAL_BUILD) ECO_REVISION=final \
+                  ECO_ROOM_UM2=6 DESIGN_JSON=$(FINAL_ECO_BUILD)/src/design.json \
+                  SIGNOFF_CONFIG=signoff/$(DESIGN)_final_eco.toml
+
+.PHONY: base_eco final_eco
+base_eco:
+	+$(BASE_ECO_MAKE) eco_sources
+	+$(BASE_ECO_MAKE) synth eco_fix
+
+final_eco:
+	+$(FINAL_ECO_MAKE) eco_sources
+	+$(FINAL_ECO_MAKE) synth eco_fix
+
+# ============================================================================
 # Sign-off of both revisions: every check of signoff, then the own checks
 # ============================================================================
 # The final revision needs only the base's floorplan, so once that is built
-# the two flows run side by side, each followed by its sign-off run. The
-# base's sign-off takes half the threads, since the final's flow is longer.
-# Every check runs, and the target fails at the end if any of them failed.
+# the two flows run side by side, each followed by its sign-off run and then
+# by its release 1.1 ECO and that ECO's sign-off. The base's sign-off takes
+# half the threads, since the final's flow is longer. Every check runs, and
+# the target fails at the end if any of them failed.
 HALF = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 .PHONY: signoff
@@ -149,20 +177,34 @@ signoff:
 	@mkdir -p build/signoff
 	@status=0; \
 	{ $(MAKE) --no-print-directory finish && \
-	  $(MAKE) --no-print-directory signoff_base THREADS=$(HALF); } > build/signoff/base.log 2>&1 & base=$$!; \
+	  $(MAKE) --no-print-directory signoff_base THREADS=$(HALF) && \
+	  $(MAKE) --no-print-directory base_eco THREADS=$(HALF) && \
+	  $(BASE_ECO_MAKE) --no-print-directory signoff_base_eco THREADS=$(HALF); } > build/signoff/base.log 2>&1 & base=$$!; \
 	{ $(FINAL_MAKE) --no-print-directory finish && \
-	  $(FINAL_MAKE) --no-print-directory signoff_final; } > build/signoff/final.log 2>&1 & final=$$!; \
+	  $(FINAL_MAKE) --no-print-directory signoff_final && \
+	  $(MAKE) --no-print-directory final_eco && \
+	  $(FINAL_ECO_MAKE) --no-print-directory signoff_final_eco; } > build/signoff/final.log 2>&1 & final=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
 	cat build/signoff/base.log build/signoff/final.log; \
 	$(MAKE) checks || status=1; \
 	$(FINAL_MAKE) checks || status=1; \
+	$(BASE_ECO_MAKE) checks || status=1; \
+	$(FINAL_ECO_MAKE) checks || status=1; \
 	$(MAKE) identity || status=1; \
+	$(MAKE) identity IDENTITY_FINAL=$(BASE_ECO_BUILD)/6_final.odb || status=1; \
+	$(MAKE) identity IDENTITY_BASE=$(FINAL_BUILD)/6_final.odb IDENTITY_FINAL=$(FINAL_ECO_BUILD)/6_final.odb || status=1; \
 	exit $$status
 
-.PHONY: signoff_base signoff_final
+.PHONY: signoff_base signoff_final signoff_base_eco signoff_final_eco
 signoff_base:
 	$(SIGNOFF) --record --out build/signoff/base
 
 signoff_final:
 	$(SIGNOFF) --record --out build/signoff/final
+
+signoff_base_eco:
+	$(SIGNOFF) --record --out build/signoff/base_eco
+
+signoff_final_eco:
+	$(SIGNOFF) --record --out build/signoff/final_eco

@@ -791,3 +791,107 @@ revisions.
    8        Rates                                           They hold with ``ENABLE`` clear, and section
                                                             9.7 gives the cost with ``ENABLE`` set
    =======  ==============================================  ==============================================
+
+10. Release 1.1
+===============
+
+Release 1.1 of both revisions adds the start rule of section 10.1 to the
+elastic store, and makes an ``ES_LOW_WATERMARK`` below 4 act as 4 (section
+10.2). Together they remove the known limit of a split last word (section 9.9,
+second paragraph) and the base's underrun of a client packet of the same
+contents. The statements changed are listed in section 10.3. Every other
+statement of sections 1 to 9 holds for release 1.1 of each revision, ``ID``
+included.
+
+10.1 Start rule
+---------------
+
+A word that starts a frame is not taken from the elastic store while it is the
+only word in the store and does not end in a flag. A data position that finds
+the store so is answered as one that finds it empty (section 5.4). The word is
+taken at the first data position that finds a second word behind it, which
+may be the frame's end completed with flags. A word that ends in a flag is
+never held.
+
+A word starts a frame when the word taken before it ends in 0x7E, or when no
+word has been taken since the core reset. Since a stuffed 0x7E is always a flag
+(section 4.1), such a word follows a closing flag, or idle flags.
+
+The depth of two words follows from the stuffer's least output. In a frame
+whose source keeps up, every cycle from the frame's first word to its last
+hands the stuffer at least 16 bytes, so that it writes at least one word, with
+one exception: the first half of a split last word hands it only bytes 0 to 7
+of that word with their escapes, which may complete no word. The mapper takes
+at most one word a cycle. With F(n) the fill in cycle n and the first word
+taken in cycle n0 with F(n0) >= 2, the fill in each later cycle n before the
+frame's end is written is at least F(n0) + (n - n0 - 1) - (n - n0) >= 1, so
+every data position of the frame finds a word. A frame whose first word holds
+its end needs no depth. The derivation takes the 16 escape slots of the
+stuffer that both revisions are built with. A build with fewer slots splits
+words before the last as well, and each split can leave a cycle without a
+word.
+
+10.2 Low watermark
+------------------
+
+The start rule keeps the fill one word higher through a frame than release
+1.0 does. With ``ES_LOW_WATERMARK`` at 2 or 3, the fill at the frame's end is
+then no longer below the watermark, the end is not completed with flags
+(section 4.2), and the store drains under the frame's last whole word. In
+release 1.1 a partial word that ends in a closing flag is therefore completed
+while the store holds fewer words than ``ES_LOW_WATERMARK`` or fewer than 4
+words. The register keeps its value, and a value of 0 to 3 acts as 4.
+
+10.3 Effects and changed statements
+-----------------------------------
+
+The table gives the effect of release 1.1 on the figures and statements of
+sections 1 to 9.
+
+.. table:: Effects of release 1.1
+
+   ============================  ==============================================================
+   Item                          Effect
+   ============================  ==============================================================
+   Line                          A held word adds one word of 16 flags between two frames for
+                                 each data position that finds it held: at most two for a frame
+                                 of two words or more, since the frame's second word or its end
+                                 is written within two cycles of its first
+   Section 4.2                   Flags also complete a partial word while the store holds fewer
+                                 than 4 words (section 10.2)
+   Section 6.3,                  A value of 0 to 3 acts as 4. Reads return the value written
+   ``ES_LOW_WATERMARK``
+   Section 7, a data position    The fill of section 5.4 is sent, and the word written is sent
+   that finds the store empty    at the next data position unless the start rule holds it
+   while a word is written
+   Section 9.9, second           Removed. At a fixed Cm, with the framer requesting in every
+   paragraph, and the third      cycle, a frame whose source keeps up does not underrun,
+   row of section 9.8            whatever its contents
+   ``UNDERRUNS``                 Not counted for a held word, since the byte sent before it is
+                                 a flag
+   Fill F for Cm (section 5.6)   Unchanged: a held word is in the store and counted, so F at
+                                 the sample point reads 1 where release 1.0 had taken the word
+                                 and read 0
+   ``STATUS`` fill               Counts a held word, as F does
+   Ingress credit and            Unchanged. The rule holds a word only while the store holds
+   ``in_ready``                  one word, far from the 26 words that the ingress credit
+                                 reserves and from a full store
+   Inserter's credit of 32       Unchanged: the rule holds a word only with 255 words free, so
+   words (final revision)        it never delays the start of a control frame
+   Throughput                    Unchanged. A word is held only while the store holds one
+                                 word, so the positions it takes would otherwise have found
+                                 the store empty or near it. Flags complete a partial word
+                                 only below 4 words, far under the fill at which the ingress
+                                 rate of section 8 is reached
+   Mapped latency                Unchanged at six cycles from request to answer (section 5.1):
+                                 the rule changes which answer is given, not when
+   ============================  ==============================================================
+
+10.4 Known limits of release 1.1
+--------------------------------
+
+The first paragraph of section 9.9 holds for the final revision. A packet
+started on ``START_THRESHOLD`` and starved by its source still underruns, as
+section 4.3 says. Its first word is held while the store holds nothing else,
+so a packet starved after its first word sends flags until its source resumes,
+and one starved later aborts once.

@@ -606,3 +606,65 @@ cells of their own.
    Final, routed                           9,397        47.98%
    Room left under the limit               3            0.02%
    ======================================  ===========  =========
+
+10. Release 1.1
+===============
+
+10.1 Start rule
+---------------
+
+Release 1.1 adds the start rule and the floor of 4 on the low watermark, as
+the interface document gives them (section 10), to ``u_elastic_store`` of both
+revisions. The rule needs three registers and a few gates:
+
+* ``newest_ends`` and ``second_ends`` tell whether the newest and the next
+  newest word counted in the fill end in 0x7E. They take byte 15 of the words
+  written, compared with 0x7E, with the edge that adds the words to the fill.
+* ``after_flag`` tells whether the last word taken ended in 0x7E. A take from
+  a fill of 1 copies ``newest_ends``, a take from 2 copies ``second_ends``, and
+  any other take clears it. A take from 3 or more leaves 2 or more words, so
+  the store never comes down to one word without a take from 1 or 2 first.
+* The hold is ``after_flag`` with a fill of 1 and ``newest_ends`` clear, and it
+  is joined to the empty flag that the mapper and the read pointer see.
+
+The hold adds one gate to the path from the fill registers through the empty
+flag and the take to the fill update, which closes in one cycle. The floor of
+the watermark is a second term of the registered low flag.
+
+10.2 ECO
+--------
+
+The frozen RTL and the release 1.0 databases stay as they are. Release 1.1 of
+each revision is an ECO on its release 1.0 routed database
+(``flow/eco_fix.py``), made as a netlist edit on OpenDB:
+
+#. The empty flag of release 1.0 is found as the first net whose function of
+   the nine fill registers alone is fill = 0 (or its inverse), and its loads
+   move to a new net that joins the hold.
+#. The three registers and their logic are added from the kit's cells, with
+   the register names of the RTL, and checked against the rule's equations on
+   4,000 random states before anything is placed.
+#. The new registers join the scan chain after ``es_fill[0]``, on its clock
+   leaf and scan enable.
+#. Each new cell is placed at the centre of its drivers and loads and
+   legalised with every cell of release 1.0 locked, so no existing cell moves.
+#. Only the nets whose pins changed are routed again, with incremental global
+   routing and the detailed router, and the database is extracted.
+
+A stage after it (``flow/eco_fix_repair.tcl``) mends setup by Vt swaps, and
+hold and slew with local buffers, routing only the nets that it touches, when
+the extracted timing needs it. Sign-off's equivalence check pairs the ECO
+netlist with the changed RTL, synthesised by the flow's own stage.
+
+10.3 Area
+---------
+
+The rule adds about 3.9 um2 in both revisions (three scan flops and 32 to 34
+gates). The final revision's release 1.0 database stands 1.04 um2 under its
+48% limit, because the slew stage sizes repair buffers down only until the
+limit is met with 1 um2 to spare. The ECO therefore finds the room at that
+cause. Buffers that repair sized for slew, with 50 ps of setup slack and an
+output slew under 90 ps, go down one size, and so do hold delay cells with 12
+ps of hold slack beyond the margin, most slack first. It stops when the final
+revision leaves 6 um2 (0.03% of the core) for the next change, which the
+inserter's keepalive scheme is expected to need.

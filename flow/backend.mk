@@ -74,8 +74,11 @@ SOURCES_5_5_eco_vt = flow/eco_vt.tcl $(TIMING_SOURCES)
 $(BUILD)/5_5_eco_vt.odb: $(BUILD)/5_4_eco_slew.odb $(call inputs,5_5_eco_vt)
 	$(call stage,5_5_eco_vt,env STAGE=5_5_eco_vt $(OPENROAD) flow/eco_vt.tcl)
 
+# Release 1.1 takes its final database from the ECO of flow/eco_fix.mk
+ifndef ECO_START_BUILD
 $(BUILD)/6_final.odb: $(BUILD)/5_5_eco_vt.odb $(call inputs,6_1_finish)
 	$(call stage,6_1_finish,$(OPENROAD) flow/finish.tcl)
+endif
 
 SOURCES_6_2_gds = flow/stream_gds.py
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(call inputs,6_2_gds)
