@@ -191,3 +191,54 @@ its words before the last and the first 8 bytes of its last word hold fewer
 than 8 escape bytes, because that first half then completes no elastic-store
 word. The interface lists this case as a known limit (section 9.9), and the
 model's test of it at L = 64 stays in as a listed miss.
+
+4. Review of Release 1.1
+========================
+
+The start rule of release 1.1 (interface, section 10) was reviewed before the
+ECO against the requirements, the plan and the change, by working concrete
+cases cycle by cycle through the RTL and the start-rule unit testbench
+(``make -f tests/unit/start_rule.mk start_rule-unit``, whose cases are named
+below). Each finding was shown with a failing case, and the change was fixed
+as given.
+
+.. table:: Findings of the review of release 1.1
+
+   ====  ========  ===========================================  ===========================================  ========================================
+   ID    Severity  Failing case                                 Fix                                          Covered by
+   ====  ========  ===========================================  ===========================================  ========================================
+   E1    Medium    With ``ES_LOW_WATERMARK`` at 2, a frame of   A partial word that ends in a closing flag   Unit case ``watermark_two``: fails
+                   65 bytes on an empty store: the hold keeps   is completed below a fill of 4 whatever the  without the floor of 4, passes on 1.1
+                   the fill at 2 through the frame, so its end  watermark, so a value of 0 to 3 acts as 4
+                   is not completed with flags and the store    (interface, section 10.2)
+                   drains under the last word. 7 of 13 frames
+                   lost, against none in release 1.0
+   E2    Medium    At a watermark of 1 a frame's end waits in   Removed by the fix of E1                     Unit cases ``watermark_end`` and
+                   the stuffer and aborts, and at 0 the frame                                                ``watermark_low``
+                   after a held one-word frame starts inside a
+                   word and is not held
+   E3    Medium    Section 7 says a word written while a data   The effects table of release 1.1 changes     Unit case ``hold`` (words written into
+                   position finds the store empty is sent at    that outcome: the word is sent at the next   an empty store and held at the next
+                   the next data position; the rule holds it    data position unless the rule holds it       position)
+   E4    Low       The release condition "or finds that it      Reworded: only a second word releases a      Unit cases ``hold`` and ``traffic``
+                   ends in a flag" can never occur, since a     held word, and a word that ends in a flag
+                   stored word is never rewritten and a held    is never held
+                   word does not end in a flag
+   E5    Low       At 12 escape slots a word before the last    The derivation is stated for the 16 slots    Unit case ``escape_slots`` at 12 slots,
+                   with 13 escapes is split, and its first      that both revisions are built with, and a    a listed miss of that build: it fails
+                   half can complete no word, so the one        build with fewer slots is named as           on releases 1.0 and 1.1
+                   exception of the depth derivation fails      outside it
+   ====  ========  ===========================================  ===========================================  ========================================
+
+The cases that hold are covered by the same unit testbench: a lone first word
+held and released with no underrun (``hold``, ``traffic``), the frames of the
+known limit at the default watermark (``hold``), frames of one word, frames
+back to back with the previous frame's last word alone or with it in the
+store (``traffic``, 242 such starts), two words written in one cycle, a
+starved packet (``starved``), a core reset in each of 10 cycles around a held
+start (``reset``), and a fill of 1 at the sample point (``sample``). A reset
+of ``clk_cfg`` alone reaches neither the elastic store nor the mapper, which
+was read from the RTL and is covered by the top-level ``+test=cfg_reset`` on
+release 1.1. The throughput row and the final revision's control frames are
+covered by the top-level testbench on release 1.1 (run r15).
+

@@ -409,8 +409,26 @@ a top that takes the final revision balances to the final's figures.
    Worst slack, both modes                             setup +8.8 ps, hold +1.6 ps               r13
    ==================================================  ========================================  =====
 
-9. Not Checked
+9. Release 1.1
 ==============
+
+Release 1.1 of each revision is an ECO on the routed database of release 1.0
+of that revision (interface, section 10; plan, section 10). It adds three
+registers and about 40 gates beside the elastic store, moves no cell of
+release 1.0, and keeps the outline, pins, macros and power grid, which
+``scripts/identity.py`` confirms against release 1.0. Its views are built
+from its own routed database by ``make views`` with ``BUILD`` set to the
+release 1.1 folder, in the same way as release 1.0's, and replace them at
+the chip. The figures of release 1.1 are given in the run record of r15.
+
+The new registers join the scan chain of ``es_fill[0]``, chain 4 of the base
+(774 flops in release 1.0, 777 in release 1.1) and chain 5 of the final (868,
+then 871). Since each stage inverts, the chain's ``scan_out`` then gives the
+complement of what it gave before for the same pattern. A test program must
+take the chain lengths and polarities from the release 1.1 netlist.
+
+10. Not Checked
+===============
 
 The following were not checked with these views:
 
@@ -431,3 +449,10 @@ The following were not checked with these views:
   antenna rules.
 * The memory macros have no layout in the GDS, so DRC and LVS at the chip do
   not see inside them.
+* Signal integrity was not checked in any revision. The extraction keeps
+  coupling capacitance, but no crosstalk delay or noise analysis was run, and
+  the clock nets are routed without a non-default rule of wider spacing or
+  shielding.
+* Electromigration was not checked. The kit's technology LEF carries no
+  current-density limits, so neither the signal and clock wires nor the
+  supply straps and vias were checked against any.

@@ -348,23 +348,30 @@ def pack_words(stream, complete=True):
     return words
 
 
-def east_port(words, frame_lengths, arrivals=None, configuration=None):
+def east_port(words, frame_lengths, arrivals=None, configuration=None, start_rule=False):
     """Answers to back-to-back frames of the given request counts.
 
     words        stuffed words in store order
     arrivals     request index at which each word reaches the store (default: all at 0)
     configuration  {frame index: {register: value}} writes made before that frame's first request
+    start_rule   release 1.1: a lone first word of a frame waits (start_held)
     Returns (answers, jc per frame, mapper).
     """
     arrivals = arrivals or [0] * len(words)
-    state    = {"next": 0, "request": 0}
+    state    = {"next": 0, "request": 0, "after_flag": True}
+
+    def stored(index):
+        return index < len(words) and arrivals[index] <= state["request"]
 
     def store():
         index = state["next"]
-        if index < len(words) and arrivals[index] <= state["request"]:
-            state["next"] += 1
-            return words[index]
-        return None
+        if not stored(index):
+            return None
+        if start_rule and state["after_flag"] and not stored(index + 1) and words[index][-1] != FLAG:
+            return None
+        state["next"]      += 1
+        state["after_flag"] = words[index][-1] == FLAG
+        return words[index]
 
     def fill():
         index = state["next"]
@@ -748,23 +755,42 @@ def accumulator_words(segments, below_low=True):
     return writes
 
 
-def fixed_cm_answers(writes):
+def start_held(store, after_flag):
+    """Whether the start rule of release 1.1 keeps the head word in the store.
+
+    The head word starts a frame when the last word taken ended in a flag
+    (after_flag, set after a core reset). It waits while it is the only word
+    stored and ends in no flag.
+    """
+    return after_flag and len(store) == 1 and store[0][-1] != FLAG
+
+
+def fixed_cm_answers(writes, start_rule=False, holds=None):
     """Words sent, before scrambling, when every position carries data and the framer requests in every cycle.
 
     The delay from the stuffer to the mapper's read is the same for every
     word, so only the order of writes and reads matters. A word written in a
-    cycle is read from the next cycle on. Returns (words, underruns).
+    cycle is read from the next cycle on. start_rule selects release 1.1,
+    and holds, when given, gets the store index of the head word at each
+    position that finds it held. Returns (words, underruns).
     """
-    store     = deque()
-    last      = FLAG
-    underruns = 0
-    sent      = []
+    store      = deque()
+    last       = FLAG
+    after_flag = True
+    taken      = 0
+    underruns  = 0
+    sent       = []
     for words in writes:
-        if store:
-            word = store.popleft()
+        held = start_rule and start_held(store, after_flag)
+        if store and not held:
+            word       = store.popleft()
+            after_flag = word[-1] == FLAG
+            taken     += 1
         else:
             word, underrun = empty_store_word(last)
             underruns += underrun
+            if held and holds is not None:
+                holds.append(taken)
         last = word[-1]
         sent.append(word)
         store.extend(words)
