@@ -7,7 +7,7 @@
 #
 # The fix is eco/fix_rtl.patch on the RTL of either revision, and a bench
 # patch: eco/fix_tb.patch on the base's bench, eco/fix_final_tb.patch on the
-# final's. eco/fix_bench.json adds each revision's bench runs.
+# final's. eco/fix_bench.json names the bench runs that take the fix's cases.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,7 +46,7 @@ if find "$destination" -name '*.rej' -o -name '*.orig' | grep -q .; then
 fi
 
 # design.json with the RTL and bench paths moved into the copy, for the flow;
-# design_eco.json adds the bench runs of the fix, for sign-off
+# design_eco.json runs the fix's bench cases too, for sign-off
 python3 - "$revision" "$destination" <<'PY'
 import json, os, sys
 
@@ -73,11 +73,12 @@ else:
     design = json.load(open(os.path.join(destination, "design_final.json")))
     bench = design["bench"]
 
-added = json.load(open("eco/fix_bench.json"))[revision]
-for entry in added.get("files", []):
-    if moved(entry) not in bench["files"]:
-        bench["files"].append(moved(entry))
-bench["plusargs"] = bench["plusargs"] + [run for run in added["plusargs"] if run not in bench["plusargs"]]
+# Sign-off takes at most 12 bench runs, so the fix's cases join existing runs
+changes = json.load(open("eco/fix_bench.json"))[revision]
+for old, new in changes.get("replace", {}).items():
+    if old not in bench["plusargs"]:
+        sys.exit(f"apply_fix.sh: no bench run {old} to replace")
+    bench["plusargs"] = [new if run == old else run for run in bench["plusargs"]]
 with open(os.path.join(destination, "design_eco.json"), "w") as output:
     json.dump(design, output, indent=2)
     output.write("\n")
