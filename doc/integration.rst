@@ -419,7 +419,20 @@ release 1.0, and keeps the outline, pins, macros and power grid, which
 ``scripts/identity.py`` confirms against release 1.0. Its views are built
 from its own routed database by ``make views`` with ``BUILD`` set to the
 release 1.1 folder, in the same way as release 1.0's, and replace them at
-the chip. The figures of release 1.1 are given in the run record of r15.
+the chip. The table gives the figures of the release 1.1 views that a top
+balances to (run r15), which lie within 0.1 ps of release 1.0's.
+
+.. table:: Register arrivals of release 1.1, from the pin
+
+   ==========================  ======================  ======================
+   Figure                      Base, release 1.1       Final, release 1.1
+   ==========================  ======================  ======================
+   ``clk_core``, mean          SS 221.3 ps, FF 148.4   SS 227.4 ps, FF 152.1
+   ``clk_cfg``, mean           SS 76.4 ps, FF 47.8     SS 71.3 ps, FF 44.8
+   Abstract check              pass                    pass
+   ==========================  ======================  ======================
+
+The other figures of release 1.1 are given in the run record of r15.
 
 The new registers join the scan chain of ``es_fill[0]``, chain 4 of the base
 (774 flops in release 1.0, 777 in release 1.1) and chain 5 of the final (868,

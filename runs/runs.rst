@@ -22,6 +22,7 @@ specification's uncertainty. Area is the standard-cell area without fill.
    r12    7b50880   GDS, sign-off   +9.8            0         +3.2       0         0           4,582
    r13    7b50880   GDS, release    +9.8            0         +3.2       0         0           4,582
    r14    7b50880   GDS, release    +9.8            0         +3.2       0         0           4,582
+   r15    7b50880   GDS, sign-off   +9.8            0         +3.2       0         0           4,582
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
 
 The final revision's RTL is the base's with the patch of commit 2a15481.
@@ -34,12 +35,28 @@ The final revision's RTL is the base's with the patch of commit 2a15481.
    r12    2a15481   GDS, sign-off   +9.1            0         +1.3       0         0           5,051
    r13    2a15481   GDS, release    +8.8            0         +1.6       0         0           5,054
    r14    2a15481   GDS, release    +8.8            0         +1.6       0         0           5,054
+   r15    2a15481   GDS, sign-off   +8.8            0         +1.6       0         0           5,054
    =====  ========  ==============  ==============  ========  =========  ========  ==========  ==========================
+
+Release 1.1 of each revision is an ECO on its release 1.0 database of the
+same run, with the RTL change of commit 7c749e9 (``eco/fix_rtl.patch``).
+
+.. table:: Runs of release 1.1
+
+   =====  ========  ========  ==============  ==============  ========  =========  ========  ==========  ==========
+   Run    Revision  RTL       Stage reached   Setup WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC         Area (um2)
+   =====  ========  ========  ==============  ==============  ========  =========  ========  ==========  ==========
+   r15    base      7c749e9   GDS, release    +9.4            0         +3.2       0         0           4,586
+   r15    final     7c749e9   GDS, release    +6.3            0         +1.7       0         0           5,049
+   =====  ========  ========  ==============  ==============  ========  =========  ========  ==========  ==========
 
 Sign-off of the final in r12 failed ``electrical`` (73 slew misses); r13
 passes every check. r14 built both revisions again from an empty build
 folder, with the final's bench case for the inserter's credit, and gave the
 figures of r13.
+
+r15 built both revisions of release 1.0 again from an empty build folder, with
+the extended ``+test=underrun``, and their figures equal those of r13 and r14.
 
 (a) Router markers of the routing check, caused by patches dropped in the ECO
 stage (r04). The detailed router itself ended with none.

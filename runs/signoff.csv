@@ -14,6 +14,21 @@ hdlc_mapper,setup_slack_ns,0.009768
 hdlc_mapper,synth_cells,29248
 hdlc_mapper,timed_endpoints,23774
 hdlc_mapper,wire_length_um,217706
+hdlc_mapper_eco,bench_ingress_words_per_kcycle,1000
+hdlc_mapper_eco,bench_mapped_latency_cycles,6
+hdlc_mapper_eco,cell_area_um2,4585.64
+hdlc_mapper_eco,core_area_um2,19584.3
+hdlc_mapper_eco,die_area_um2,20836.6
+hdlc_mapper_eco,excepted_endpoints,320
+hdlc_mapper_eco,exceptions,26
+hdlc_mapper_eco,hold_slack_ns,0.003188
+hdlc_mapper_eco,max_delays_ns,15.8889
+hdlc_mapper_eco,period_ns,0.88888
+hdlc_mapper_eco,power_mw,89.442
+hdlc_mapper_eco,setup_slack_ns,0.00942
+hdlc_mapper_eco,synth_cells,29432
+hdlc_mapper_eco,timed_endpoints,23786
+hdlc_mapper_eco,wire_length_um,218192
 hdlc_mapper_final,bench_control_ingress_words_per_kcycle,1000
 hdlc_mapper_final,bench_ingress_words_per_kcycle,1000
 hdlc_mapper_final,bench_mapped_latency_cycles,6
@@ -30,3 +45,19 @@ hdlc_mapper_final,setup_slack_ns,0.008792
 hdlc_mapper_final,synth_cells,31776
 hdlc_mapper_final,timed_endpoints,26422
 hdlc_mapper_final,wire_length_um,251210
+hdlc_mapper_final_eco,bench_control_ingress_words_per_kcycle,1000
+hdlc_mapper_final_eco,bench_ingress_words_per_kcycle,1000
+hdlc_mapper_final_eco,bench_mapped_latency_cycles,6
+hdlc_mapper_final_eco,cell_area_um2,5048.56
+hdlc_mapper_final_eco,core_area_um2,19584.3
+hdlc_mapper_final_eco,die_area_um2,20836.6
+hdlc_mapper_final_eco,excepted_endpoints,324
+hdlc_mapper_final_eco,exceptions,26
+hdlc_mapper_final_eco,hold_slack_ns,0.001653
+hdlc_mapper_final_eco,max_delays_ns,15.8889
+hdlc_mapper_final_eco,period_ns,0.88888
+hdlc_mapper_final_eco,power_mw,90.5055
+hdlc_mapper_final_eco,setup_slack_ns,0.006341
+hdlc_mapper_final_eco,synth_cells,31977
+hdlc_mapper_final_eco,timed_endpoints,26434
+hdlc_mapper_final_eco,wire_length_um,251681

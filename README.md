@@ -15,73 +15,91 @@ The picture shows the routed base revision (run r12), drawn
 from its database by `scripts/layout_picture.py`: cell density, the nine
 macros by name, the six reserved M7 bands and the pin edges. The final
 revision's picture, in the same outline, is `doc/layout_final.png` (run r13).
+Release 1.1 adds 37 and 40 cells beside the elastic store and moves none, so
+its layouts are not drawn again.
 
 ## Status
 
-**Both revisions are signed off.** Run r14 built both from an empty build
-folder with `make signoff` on commit 8490ded, which gave SIGNOFF PASS for
-`hdlc_mapper` (28 checks) and for `hdlc_mapper_final` (29 checks, with the
-bench case for the inserter's credit), and the project's own checks and the
-identity script passed on both. Every figure it recorded equals that of run
-r13, so `runs/signoff.csv` is unchanged. `signoff run --release` then passed
-on the same databases for `hdlc_mapper` (29 checks) and `hdlc_mapper_final`
-(30 checks), on commit 77c94fe, whose sources equal those of 8490ded.
-The record of run r14 gives the figures and the seed-2 mutant draw of the
-final.
+**Release 1.1** of both revisions removes the underrun of a frame that
+starts on an empty elastic store with a split last word, by the start rule of
+the interface (section 10), made as an ECO on the routed database of release
+1.0 of each revision (`flow/eco_fix.py`; plan, section 10). Run r15 built
+everything with `make signoff` in a clean checkout of commit 7c749e9, resumed
+on f644b97, whose changes to the release 1.1 bench were taken before any stage
+that reads them (record of r15). It gave:
 
-Release 1.0 is tagged v1.0 on commit 2e6584e, which records run r13: `make
-signoff` in a clean checkout (started on commit cb176bc and resumed on
-ed918a7 after the slew stage was corrected, see the record of r13), and
-`signoff run --release` on each revision. The commits after it add the
-bench case for the credit (`+test=jc,control_credit`) and notes; the RTL,
-constraints, flow and layouts are those of 1.0. Release 1.0.1 is tagged
-v1.0.1 on the commit that records run r14.
+| Revision | Sign-off (`make signoff`) | `signoff run --release` | Own checks, identity |
+|---|---|---|---|
+| `hdlc_mapper` (base, release 1.0) | SIGNOFF PASS, 28 checks | - (release 1.0: run r14) | pass |
+| `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 29 checks | - (release 1.0: run r14) | pass, identical to the base |
+| `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
+| `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | running at the commit of the r15 record, see below | pass, identical to final 1.0 |
+
+Release 1.1 is the commit that records run r15 (its parent is f644b97),
+and its figures are those of the table below. Release 1.0 is commit 2e6584e (run r13), and
+release 1.0.1, with the bench case for the inserter's credit, is commit
+501fdc6 (run r14). The repository holds no tags. The start-rule case fails on
+release 1.0 of each revision and passes on release 1.1 (record of r15). The
+ECO moves and removes no cell of release 1.0, and `scripts/identity.py` finds
+the outline, pins, macros and grid of each release 1.1 database identical to
+its release 1.0 database.
 
 Listed misses and weaknesses:
 
-- The mutant draw of seed 2 catches 25 of 30 (bar 26) on each revision. The
-  survivors are argued, not proved, equivalent at the ports or to move only
-  timing that the specification leaves free (runs r08 and r14), and no test
-  answers them. The default draw, which sign-off and CI run, passes.
-- The inserter's known limit (interface, section 9.9): a frame whose last word
-  is split with fewer than 8 escape bytes before its second half underruns
-  once on an empty store.
-- The bench case for the inserter's credit judges the start rule (a frame
-  held at 31 free words, started at 32) with nothing draining; it catches a
-  credit of 26 and of 33. The overrun that a credit of 26 causes needs a
-  client burst, a packet end and a request in one cycle, and was reproduced
-  only by a trial case outside the bench (run r14).
-- Throughput with the inserter on is measured at a 6,000-cycle interval
-  (interface, section 9.7).
-- The final's clock tree meets the plan's skew budget by 1.4 ps (38.6 ps
-  against 40 ps), and its utilisation lies 0.005 points under 48%.
+- On release 1.1 the seed-2 mutant draw of the base catches 25 of 30 (bar
+  26). Survivors 2 and 12 split a client packet's last word that needs no
+  split; on release 1.0 the extended `+test=underrun` kills them, but the start
+  rule removes the underrun by which it did, and what is left is one issue
+  cycle that the specification does not fix at the ports. Survivors 1, 6 and
+  11 were proved equivalent on release 1.0 only, and 6 and 11 rest on one
+  argued link (a read of the ingress store's sideband memory returns what was
+  written). The final's seed-2 draw of release 1.1 was not run. The default
+  draw, which sign-off runs, passes on all four.
+- The model keeps a fixed low-watermark flag, so the floor of 4 on
+  `ES_LOW_WATERMARK` is checked by the testbenches only. The unit case
+  `escape_slots` at 12 escape slots fails on both releases, a build that is
+  not made (design review, E5).
+- The final of release 1.1 has +6.3 ps (release 1.0: +8.8 ps) of setup slack, its
+  utilisation leaves 6.03 um2 (0.031 points) under 48% for the next change,
+  and its clock tree meets the plan's skew budget by 1.2 ps (38.8 ps against 40 ps).
+- The bench case for the inserter's credit judges the start of a control frame
+  with nothing draining; the overrun that a credit of 26 causes was reproduced
+  only by a trial case outside the bench (run r14). Throughput with the
+  inserter on is measured at a 6,000-cycle interval (interface, section 9.7).
+- Signal integrity and electromigration were not checked (integration notes,
+  section 10). `flow/eco_fix_repair.tcl` repeats the Vt swap loop of
+  `flow/eco_vt.tcl`, and `flow/eco.tcl` and `flow/eco_slew.tcl` share code;
+  all are stage inputs of databases that were signed off.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured
-figure of each revision, from run r14 (`make signoff` on commit 8490ded from
-an empty build), whose figures all equal those of run r13 (release 1.0).
-Own-check figures are from the same databases.
+The table gives each target of the specification against the measured figure
+of each revision. Release 1.0 is from run r14 (`make signoff` on commit
+8490ded), whose figures equal those of run r13 and of the release 1.0
+databases that run r15 rebuilt. Release 1.1 is from run r15. Own-check
+figures are from the same databases.
 
-| Target | Specification | Base (r14) | Final (r14) |
-|---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps, all modes and corners | +8.8 ps, all modes and corners |
-| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps worst | +1.6 ps worst |
-| `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass |
-| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF |
-| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | in the SDC; port skew 13.2 ps | port skew 18.9 ps |
-| Utilisation | 44% at RTL freeze; final <= 48% | 43.57% placed, 45.58% routed | 47.99% routed (47.995%) |
-| Identity with the base | outline, pins, macros, grid | - | identical (`scripts/identity.py`), frozen check passes |
-| Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% |
-| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% at the chip's feed points | VDD 2.11%, VSS 1.91% |
-| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on |
-| Mapped latency | <= 7 cycles | 6 | 6 |
-| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps |
-| Size | about 50,000 placed instances (estimate) | 29,976 placed cells and 2,134 taps, estimate corrected | 32,804 placed cells and 2,134 taps |
-| Scan | full scan, 8 chains | 8 chains, flush passes | 8 chains, flush passes |
-| Coverage, mutants | 90%, 85% and 70% | 97.95% lines, 97.03% branches; 28 of 30, 17 of 20 | 98.14%, 97.44%; 28 of 30, 19 of 20 |
-| DRC, LVS, routing | kit deck, no class beyond a stock block | 0 markers, pass, 0 router markers | 0 markers, pass, 0 router markers |
-| Power | - | 89.4 mW on the workload (TT) | 90.5 mW |
+| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) |
+|---|---|---|---|---|---|
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +9.4 ps | +6.3 ps |
+| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps |
+| `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass |
+| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF | both timed | both timed | both timed |
+| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 18.9 ps |
+| Utilisation | 44% at RTL freeze; final <= 48% | 45.58% routed | 47.995% | 45.61% | 47.969%, 6.03 um2 left |
+| Identity | outline, pins, macros, grid | - | identical to the base | identical to base 1.0 | identical to final 1.0 |
+| ECO against 1.0 | no cell moved or removed | - | - | 37 cells added, 80 nets rerouted | 40 added, 122 resized, 318 nets rerouted |
+| Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% | 5.8% | 8.1% |
+| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% | 2.11%, 1.91% | 2.11% worst rail | 2.11% worst rail |
+| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on |
+| Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 |
+| Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule case passes | none, start-rule and control start-rule cases pass |
+| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.3 ps, 37.4 ps | 275.2 ps, 38.8 ps |
+| Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,013 cells | 32,844 cells |
+| Scan | full scan, 8 chains | flush passes | flush passes | flush passes, new flops on chain 4 | flush passes, new flops on chain 5 |
+| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 98.17%, 97.50%; 28/30, 19/20 |
+| DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.4 mW | 90.5 mW |
 
 ## Use
 
@@ -99,28 +117,35 @@ the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan check. `make` builds the base through placement
 into `build/base/`, `make finish` continues to the GDS, `make final` builds
 the final revision into `build/final/` from the base's floorplan database,
-and `make signoff` builds the base's floorplan, then both flows side by side,
-runs every check of `signoff` on each, the project's own checks on each, and
-the identity script. From an empty build it took 2 h 27 min on 15
-cores (run r14). `make views` writes
-the hand-off views of a revision (`BUILD=build/final` for the final). Stages
+and `make base_eco` and `make final_eco` build release 1.1 of each revision
+into `build/base_eco/` and `build/final_eco/` as an ECO on its release 1.0
+database. `make signoff` builds the base's floorplan, then both flows side by
+side, each followed by its sign-off, its release 1.1 ECO and that ECO's
+sign-off, then runs the project's own checks on all four databases and the
+identity script between the base and the final and between each release 1.1
+database and its release 1.0 database. `make views` writes the hand-off views
+of a revision (`BUILD=build/final` for the final; for release 1.1,
+`BUILD=build/base_eco ECO_START_BUILD=build/base`, and the same for the
+final). Stages
 redo when the content of their inputs changes; `make adopt` records an
 existing build as made from the present sources. The unit testbenches run
 with `make -f tests/unit/stuffer.mk stuffer-unit` and the fragments beside
-it, and the model tests with `python3 -m pytest tests/model`.
+it, the start rule's with `make -f tests/unit/start_rule.mk start_rule-unit`,
+the model tests with `python3 -m pytest tests/model`, and the proofs of the
+mutant survivors with `make -f tests/proofs/proofs.mk proofs`.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file (frozen) |
-| `eco/` | RTL and bench patches of the final revision, and the script that applies them |
+| `eco/` | RTL and bench patches of the final revision and of release 1.1, and the scripts that apply them |
 | `macros/` | Simulation models of the three macros |
 | `tb/`, `tests/` | Top-level testbench, unit testbenches, model tests, cases |
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, view writers |
 | `scripts/` | The project's own checks and report tools |
-| `signoff/` | Sign-off configuration of both revisions, locked limits, open items |
+| `signoff/` | Sign-off configuration of both revisions and of their release 1.1, locked limits, open items |
 | `doc/` | Plan, interface, integration notes, design review |
 | `runs/` | Run table and run records |
