@@ -240,7 +240,11 @@ and 12: a needless split of a client packet's last word now costs one issue
 cycle and nothing that the specification fixes at the ports. They stay open
 on release 1.1. The proofs were run on release 1.0 only; the scope of
 survivor 11 holds the elastic store and was not proved again on 1.1. The
-final's seed-2 draw of release 1.1 was not run.
+final's seed-2 draw of release 1.1 (``signoff run
+signoff/hdlc_mapper_final_eco.toml --only mutants --seed 2 -j 4``, 1,906 s)
+also caught 25 of 30, with the same survivors (1, 2, 7, 13 and 14), and 18 of
+20 in the control draw (two more proved equivalent by sign-off; 97 and 100
+survive, as in r14).
 
 Sign-off
 --------
@@ -302,8 +306,8 @@ Not checked or open
 
 * The final's ``signoff run --release`` on release 1.1 was still running when
   this record was written; its outcome is given in the README.
-* The seed-2 draw of release 1.1 was run on the base only (25 of 30, see
-  above); survivors 2 and 12 stay open on release 1.1.
+* The seed-2 draw of release 1.1 catches 25 of 30 on both revisions (see
+  above); survivors 2 and 12 (14 on the final) stay open on release 1.1.
 * The model has no floor on the low watermark; the floor is checked by the
   unit testbench and the top-level case at watermarks 3 to 0.
 * The unit case ``escape_slots`` at 12 escape slots fails on both releases

@@ -46,15 +46,14 @@ its release 1.0 database.
 
 Listed misses and weaknesses:
 
-- On release 1.1 the seed-2 mutant draw of the base catches 25 of 30 (bar
-  26). Survivors 2 and 12 split a client packet's last word that needs no
+- On release 1.1 the seed-2 mutant draw catches 25 of 30 (bar 26) on both
+  revisions. Survivors 2 and 12 split a client packet's last word that needs no
   split; on release 1.0 the extended `+test=underrun` kills them, but the start
   rule removes the underrun by which it did, and what is left is one issue
   cycle that the specification does not fix at the ports. Survivors 1, 6 and
   11 were proved equivalent on release 1.0 only, and 6 and 11 rest on one
   argued link (a read of the ingress store's sideband memory returns what was
-  written). The final's seed-2 draw of release 1.1 was not run. The default
-  draw, which sign-off runs, passes on all four.
+  written). The default draw, which sign-off runs, passes on all four.
 - The model keeps a fixed low-watermark flag, so the floor of 4 on
   `ES_LOW_WATERMARK` is checked by the testbenches only. The unit case
   `escape_slots` at 12 escape slots fails on both releases, a build that is
