@@ -267,6 +267,7 @@ databases.
    SIGNOFF PASS hdlc_mapper_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS hdlc_mapper_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS hdlc_mapper_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS hdlc_mapper_final_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
 
 The own checks (clock tree budget, Vt mix, scan flush, four-state run,
 floorplan) passed on all four databases, and ``scripts/identity.py`` passed
@@ -304,8 +305,6 @@ The repair stage found it above the 5 ps margin and made no Vt swap.
 Not checked or open
 -------------------
 
-* The final's ``signoff run --release`` on release 1.1 was still running when
-  this record was written; its outcome is given in the README.
 * The seed-2 draw of release 1.1 catches 25 of 30 on both revisions (see
   above); survivors 2 and 12 (14 on the final) stay open on release 1.1.
 * The model has no floor on the low watermark; the floor is checked by the

@@ -33,10 +33,11 @@ that reads them (record of r15). It gave:
 | `hdlc_mapper` (base, release 1.0) | SIGNOFF PASS, 28 checks | - (release 1.0: run r14) | pass |
 | `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 29 checks | - (release 1.0: run r14) | pass, identical to the base |
 | `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
-| `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | running at the commit of the r15 record, see below | pass, identical to final 1.0 |
+| `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to final 1.0 |
 
-Release 1.1 is the commit that records run r15 (its parent is f644b97),
-and its figures are those of the table below. Release 1.0 is commit 2e6584e (run r13), and
+Release 1.1 is commit 3efd173, which records run r15, with the final's
+release run and the seed-2 draws of release 1.1 recorded in the commits after
+it; its figures are those of the table below. Release 1.0 is commit 2e6584e (run r13), and
 release 1.0.1, with the bench case for the inserter's credit, is commit
 501fdc6 (run r14). The repository holds no tags. The start-rule case fails on
 release 1.0 of each revision and passes on release 1.1 (record of r15). The
