@@ -43,7 +43,7 @@ global_place: $(BUILD)/3_2_gpl.odb
 place: $(BUILD)/3_place.odb
 
 # Sources of each stage, with the scripts that it sources
-SOURCES_1_synth = flow/synth.tcl flow/cell_counts.py $(DESIGN_JSON) $(sort $(RTL))
+SOURCES_1_synth = flow/synth.tcl flow/cell_counts.py $(SDC_FILE) $(DESIGN_JSON) $(sort $(RTL))
 $(BUILD)/1_synth.v: $(call inputs,1_synth)
 	$(call stage,1_synth,env TMPDIR=/tmp yosys -c flow/synth.tcl)
 	@python3 flow/cell_counts.py $(BUILD)/reports/1_synth_stat.json $(MACRO_LIBS) > $(BUILD)/reports/1_synth_counts.rpt
@@ -96,7 +96,7 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(BUILD)/3_2_gpl.odb
-	$(SIGNOFF) --early $(BUILD)/3_2_gpl.odb --out build/signoff/early
+	$(SIGNOFF) --early $(BUILD)/3_2_gpl.odb --out build/signoff/early_$(notdir $(BUILD))
 
 check_floorplan: $(BUILD)/3_2_gpl.odb
 	$(PYROAD) scripts/check_floorplan.py $(BUILD)/3_2_gpl.odb
@@ -105,17 +105,25 @@ check_placed: $(BUILD)/3_place.odb
 	$(PYROAD) scripts/check_floorplan.py $(BUILD)/3_place.odb --after-repair
 
 # The test command: specification and bench, the flow through global
-# placement, the early sign-off and the floorplan check
+# placement, the early sign-off and the floorplan check, for the base and
+# for the speed grade
 ci:
 	$(MAKE) function
 	$(MAKE) global_place
 	$(MAKE) early
 	$(MAKE) check_floorplan
+	$(MAKE) grade_sources
+	$(GRADE_MAKE) global_place
+	$(GRADE_MAKE) early
+	$(GRADE_MAKE) check_floorplan
 
 clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+ifdef GRADE
+include flow/grade.mk
+endif
 ifdef ECO_START_BUILD
 include flow/eco_fix.mk
 endif
@@ -162,18 +170,47 @@ final_eco:
 	+$(FINAL_ECO_MAKE) synth eco_fix
 
 # ============================================================================
-# Sign-off of both revisions: every check of signoff, then the own checks
+# Release 1.2: the base at 1.2 GHz in the base's floorplan
 # ============================================================================
-# The final revision needs only the base's floorplan, so once that is built
-# the two flows run side by side, each followed by its sign-off run and then
-# by its release 1.1 ECO and that ECO's sign-off. The base's sign-off takes
-# half the threads, since the final's flow is longer. Every check runs, and
-# the target fails at the end if any of them failed.
+# The speed grade is release 1.1 of the base built again from the base's
+# floorplan database (flow/final.mk) with the grade's SDC and settings
+# (flow/grade.mk)
+GRADE_BUILD = build/base_1200
+GRADE_MAKE  = $(MAKE) FINAL=1 GRADE=1200 BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_BUILD)/src/design.json \
+              SDC_FILE=constraints/func_1200.sdc SIGNOFF_CONFIG=signoff/$(DESIGN)_1200.toml
+
+.PHONY: grade_sources grade grade_views period_paths
+grade_sources:
+	eco/apply_grade.sh $(GRADE_BUILD)/src
+
+grade: grade_sources $(BUILD)/2_floorplan.odb
+	+$(GRADE_MAKE) finish
+
+grade_views:
+	+$(GRADE_MAKE) views
+
+# A database of $(BUILD) timed at the grade's period, by group, unit and loop;
+# PERIOD_SPEF names its extraction, or is left empty for placement parasitics
+PERIOD_DB   ?= $(BUILD)/4_cts.odb
+PERIOD_SPEF ?=
+period_paths:
+	env PERIOD_DB=$(PERIOD_DB) PERIOD_SPEF=$(PERIOD_SPEF) PERIOD_SDC=constraints/func_1200.sdc \
+	    PERIOD_OUT=$(BUILD)/reports/period_paths $(OPENROAD) scripts/period_paths.tcl
+
+# ============================================================================
+# Sign-off of every level: every check of signoff, then the own checks
+# ============================================================================
+# The final revision and the speed grade need only the base's floorplan, so
+# once that is built the three flows run side by side. Each revision's flow
+# is followed by its sign-off run and then by its release 1.1 ECO and that
+# ECO's sign-off; the grade's flow by its sign-off. The base and the grade
+# take half the threads, since the final's flow is the longest. Every check
+# runs, and the target fails at the end if any of them failed.
 HALF = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 .PHONY: signoff
 signoff:
-	+$(MAKE) floorplan final_sources
+	+$(MAKE) floorplan final_sources grade_sources
 	@mkdir -p build/signoff
 	@status=0; \
 	{ $(MAKE) --no-print-directory finish && \
@@ -184,19 +221,24 @@ signoff:
 	  $(FINAL_MAKE) --no-print-directory signoff_final && \
 	  $(MAKE) --no-print-directory final_eco && \
 	  $(FINAL_ECO_MAKE) --no-print-directory signoff_final_eco; } > build/signoff/final.log 2>&1 & final=$$!; \
+	{ $(GRADE_MAKE) --no-print-directory finish THREADS=$(HALF) && \
+	  $(GRADE_MAKE) --no-print-directory signoff_1200 THREADS=$(HALF); } > build/signoff/grade.log 2>&1 & grade=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
-	cat build/signoff/base.log build/signoff/final.log; \
+	wait $$grade || status=1; \
+	cat build/signoff/base.log build/signoff/final.log build/signoff/grade.log; \
 	$(MAKE) checks || status=1; \
 	$(FINAL_MAKE) checks || status=1; \
 	$(BASE_ECO_MAKE) checks || status=1; \
 	$(FINAL_ECO_MAKE) checks || status=1; \
+	$(GRADE_MAKE) checks || status=1; \
 	$(MAKE) identity || status=1; \
 	$(MAKE) identity IDENTITY_FINAL=$(BASE_ECO_BUILD)/6_final.odb || status=1; \
 	$(MAKE) identity IDENTITY_BASE=$(FINAL_BUILD)/6_final.odb IDENTITY_FINAL=$(FINAL_ECO_BUILD)/6_final.odb || status=1; \
+	$(MAKE) identity IDENTITY_FINAL=$(GRADE_BUILD)/6_final.odb || status=1; \
 	exit $$status
 
-.PHONY: signoff_base signoff_final signoff_base_eco signoff_final_eco
+.PHONY: signoff_base signoff_final signoff_base_eco signoff_final_eco signoff_1200
 signoff_base:
 	$(SIGNOFF) --record --out build/signoff/base
 
@@ -208,3 +250,6 @@ signoff_base_eco:
 
 signoff_final_eco:
 	$(SIGNOFF) --record --out build/signoff/final_eco
+
+signoff_1200:
+	$(SIGNOFF) --record --out build/signoff/base_1200

@@ -6,7 +6,10 @@
 # ============================================================================
 # Clocks
 # ============================================================================
-set core_period 888.88
+# A speed grade sets its own period before it sources this file
+if {![info exists core_period]} {
+    set core_period 888.88
+}
 set cfg_period  5000
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]

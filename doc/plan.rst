@@ -668,3 +668,177 @@ output slew under 90 ps, go down one size, and so do hold delay cells with 12
 ps of hold slack beyond the margin, most slack first. It stops when the final
 revision leaves 6 um2 (0.03% of the core) for the next change, which the
 inserter's keepalive scheme is expected to need.
+
+11. Release 1.2: 1.2 GHz Speed Grade
+====================================
+
+11.1 Grade
+----------
+
+The speed grade ``hdlc_mapper_1200`` is release 1.1 of the base with
+``clk_core`` at 1.2 GHz (833.33 ps). It keeps the base's outline, pins, macros,
+M7 bands and grid, so that the chip can place either grade in the same slot,
+and every other target of the specification. Its RTL and bench are release
+1.1's. The period of ``clk_core`` is one variable of the functional SDC, and the
+grade's SDC sets it to 833.33 ps before it reads the functional SDC. ABC takes
+its delay target from the same line.
+
+The port budgets stay the same absolute times, so the block keeps less of the
+cycle for its own part of each port path.
+
+.. table:: Port paths inside the block
+
+   ============  ===========  ==============  ==============  =======================
+   Interface     Budget       At 888.88 ps    At 833.33 ps    Worst slack, r16 (a)
+   ============  ===========  ==============  ==============  =======================
+   ``in_`` in    400 ps       462 ps          406 ps          +136.7 ps
+   ``in_`` out   400 ps       462 ps          406 ps          +208.1 ps
+   ``odu_`` in   320 ps       542 ps          486 ps          +41.2 ps
+   ``odu_`` out  320 ps       542 ps          486 ps          +210.5 ps
+   ============  ===========  ==============  ==============  =======================
+
+(a) The routed release 1.1 base with its sign-off extraction, timed at 833.33
+ps.
+
+11.2 Paths at 833.33 ps
+-----------------------
+
+Run r16 timed both databases of release 1.1 of the base at 833.33 ps with
+nothing else changed (``scripts/period_paths.tcl``): the routed database with
+its sign-off extraction, and the database after the tree with placement
+parasitics. At 888.88 ps the script gives +9.42 and +10.76 ps, the figures of
+sign-off and of the flow. A full-cycle path loses 55.55 ps and a half-cycle
+path (a falling-edge flop into a macro) 27.78 ps. Hold does not change.
+
+.. table:: Failing setup endpoints at 833.33 ps by path group (run r16)
+
+   ======================  =====================  =====================
+   Group                   Routed                 After the tree
+   ======================  =====================  =====================
+   Register to register    189, -46.1, -3,473 ps  329, -44.8, -7,882 ps
+   Macro setup             4, -3.7, -8 ps         14, -15.6, -143 ps
+   Macro access            0, +365.3 ps           0, +366.7 ps
+   Input to register       0, +41.2 ps            0, +21.1 ps
+   Register to output      0, +208.1 ps           0, +169.1 ps
+   Clock gate enable       0, +15.3 ps            0, +39.9 ps
+   All                     193, -46.1, -3,481 ps  343, -44.8, -8,024 ps
+   ======================  =====================  =====================
+
+Each cell gives the failing endpoints, the worst slack and the total negative
+slack. The next table splits them by unit and names the paths behind them.
+
+.. table:: Failing endpoints by unit (run r16, after the tree)
+
+   ============================  ======  =========  ==========  ==============================================
+   Unit                          Count   Worst      Total       Worst paths
+   ============================  ======  =========  ==========  ==============================================
+   ``u_stuffer.u_accumulator``   136     -42.7 ps   -3,437 ps   ``fill_select`` to ``es_word0/1``, 9 cells
+   ``u_elastic_store``           53      -38.5 ps   -1,254 ps   ``write_pointer`` to itself and to bank data
+   ``u_front.u_head_scheduler``  21      -44.8 ps   -759 ps     ``threshold_met`` to ``front_side``, 10 cells
+   ``u_front.u_pair_buffer``     34      -38.7 ps   -688 ps     ``writing`` to ``slot0_data``
+   ``u_registers``               35      -30.6 ps   -480 ps     address to the counters, reset to settings
+   ``u_mapper``                  17      -43.0 ps   -454 ps     reset to ``count_underrun``, ``empty_5`` out
+   ``u_front.u_fcs_unit``        12      -41.7 ps   -433 ps     reset to ``stage1_crc``
+   ``u_front.u_ingress_store``   20      -44.0 ps   -280 ps     ``writing`` to ``entries``, 12 cells
+   ``u_front.u_segmenter``       11      -42.9 ps   -222 ps     ``second_half`` to ``seg_data``
+   ``u_stuffer.u_escape``        4       -8.2 ps    -17 ps      ``group_base_1`` to ``expanded_low_reach``
+   ============================  ======  =========  ==========  ==============================================
+
+The one-cycle loops of the data path fare as follows at 833.33 ps on the
+database after the tree.
+
+* The accumulator's fill loop (``fill_select`` through the remainder select
+  back to itself) passes. What fails is the position mux that the fill selects,
+  from ``fill_select`` to the output words, which is a forward path.
+* The elastic store's ``write_pointer`` is the only register among the failing
+  endpoints that closes a loop on itself (bit 0 to bits 4 to 7, 19 to 23
+  cells, -38.5 ps). The same bit drives the bank write data (-38.0 ps).
+* The head scheduler's side select (``threshold_met`` to ``front_side``) and
+  the ingress store's ``entries`` are forward paths of 10 and 12 cells.
+* The mapper's counters and ``scrambler_state``, the CRC's first stage and
+  the settings registers fail on the synchronous reset from
+  ``u_core_reset_sync``, which reaches 368 endpoints (53 failing). The
+  mapper's ``odu_data`` fails on the empty flag copy ``empty_5``.
+* The elastic store's read pointer, fill and read path into the mapper pass
+  with 85 ps or more, so the 6-cycle mapped latency needs no added stage.
+* Macro access passes with 365 ps. Macro setup fails on half-cycle paths from
+  falling-edge flops, by 15.6 ps at most.
+
+11.3 Levers
+-----------
+
+The release 1.1 databases were repaired for 888.88 ps, and their cells were
+sized down to the slack that period left (section 9.5). The gap is therefore
+mostly what repair at the new period recovers. Each group takes the levers
+in the order of the table, and an RTL change only where these cannot reach.
+
+.. table:: Levers by path group
+
+   ==============================  ==========================================  ==================
+   Group                           Lever                                       Expected gain
+   ==============================  ==========================================  ==================
+   Position mux, side select,      SLVT on the path and sizing, in synthesis   50 ps or more
+   entries, pair and segment data  at 833.33 ps and in every repair
+   ``write_pointer`` loop          SLVT and sizing on the loop's 19 to 23      40 ps
+                                   cells, placement of the pointer and its
+                                   bank data together
+   Synchronous reset               buffer tree by repair, SLVT on its leaves   40 ps
+   Macro setup (half cycle)        sizing, placement of the falling-edge       15 ps
+                                   flops at the macro pins
+   ``odu_`` inputs                 none needed (+21 ps after the tree)         -
+   ==============================  ==========================================  ==================
+
+SLVT cells are about 15% faster than LVT at SS for the same footprint (a
+NAND2xp5 drives its typical load in 14.7 ps against 17.3 ps), so a path of
+600 ps of logic gains up to 90 ps on SLVT alone. The failing cones hold a few
+thousand distinct cells, and 32% of the cells is about 9,500, so the Vt
+allowance is not the limit. Sizing and buffers add
+area, which the utilisation target below bounds.
+
+Useful skew is not used. The worst groups either close a loop on one register
+(``write_pointer``) or sit in chains of forward paths whose launch registers
+are themselves the capture of the paths before them, so an offset moves the
+miss rather than removing it, and it adds to the skew of the tree. No
+intended offset is listed, and the skew budget below holds the whole tree.
+
+11.4 Clock Tree
+---------------
+
+The tree is rebuilt at the new period with the base's builder settings. Its
+budgets stay those of section 4.4.
+
+* Insertion delay of at most 300 ps. The chip balances its own tree against
+  the block's latency, so a grade that fits the same slot keeps the same
+  latency allowance.
+* Skew of at most 40 ps at the slow corner, macro clock pins included. The
+  skew is paid on hold at FF, which does not scale with the period, and on
+  setup, which the timing of every path already carries. The port rule of
+  sign-off allows registers on port paths 5% of the period (41.7 ps) or 30
+  ps from the mean, and 40 ps is within it.
+
+Every trunk and branch net, that is every clock net but the leaf nets to the
+registers, clock gates and macros, is routed at twice the minimum spacing on
+M4 to M7, against coupling from the data buses and for current density at
+1.2 GHz. The rule is set after the tree is built (``CLOCK_NDR_SPACING``).
+Its cost is judged in insertion delay, skew, congestion and DRC against the
+base's tree.
+
+11.5 Area, Hold and Power
+-------------------------
+
+The grade is counted as the final revision is, cells, taps and macros over the
+core, and its limit is 48%. The base's release 1.1 stands at 45.61% (8,932
+um2). Repair at the new period is expected to add buffers and upsized cells
+on the failing cones and hold cells for the faster SLVT cells, about 1 to 2%
+of the core, so the target is at most 47.5%, with half a point kept under the
+limit for the ECO stages.
+
+Hold is repaired at SS and FF with the flow's 5 ps margin. SLVT cells on
+short paths are faster at FF, so more hold cells are expected than at 888.88
+ps, and hold is judged at FF as well as SS.
+
+The dynamic power scales with the clock, so the workload's 89.4 mW of release
+1.1 becomes about 95 mW at 1.2 GHz before the added SLVT leakage. The macro
+powers for IR are the specification's full-load figures scaled by 1.2 / 1.125
+(3.2, 4.27 and 2.14 mW). The static drop of 2.11% scales with the current,
+to about 2.3%, under the 3% limit on each rail.

@@ -9,6 +9,8 @@
 export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
 export HOLD_MARGIN          = 5
 export HOLD_DELAY_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Multiple of the minimum spacing on trunk and branch nets; none by default
+export CLOCK_NDR_SPACING   ?=
 
 # Routing
 export CLOCK_ROUTING_LAYERS = M4-M7

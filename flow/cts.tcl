@@ -531,6 +531,42 @@ while {$removed} {
 }
 detailed_placement
 
+# ============================================================================
+# Spacing rule on trunk and branch nets
+# ============================================================================
+# Where the build sets CLOCK_NDR_SPACING, every clock net above the leaves is
+# routed at that multiple of the minimum spacing on the clock layers. A net
+# counts as a leaf once it drives a register, a clock gate or a macro.
+if {$::env(CLOCK_NDR_SPACING) ne ""} {
+    set tech [ord::get_db_tech]
+    lassign [split $::env(CLOCK_ROUTING_LAYERS) -] bottom top
+    set spacing {}
+    for {set level [[$tech findLayer $bottom] getRoutingLevel]} {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
+        lappend spacing [[$tech findRoutingLayer $level] getName] "*$::env(CLOCK_NDR_SPACING)"
+    }
+    create_ndr -name clock_spacing -spacing $spacing
+    set rule [$block findNonDefaultRule clock_spacing]
+
+    set trunk_nets 0
+    set leaf_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && $net ne $core_clock_net} { continue }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} { set leaf 1 }
+        }
+        if {$leaf} {
+            incr leaf_nets
+        } else {
+            $net setNonDefaultRule $rule
+            incr trunk_nets
+        }
+    }
+    puts "Clock nets at $::env(CLOCK_NDR_SPACING) times the spacing on $spacing: $trunk_nets, leaf nets on the default rule: $leaf_nets"
+}
+
 estimate_parasitics -placement
 report_clock_latency -clock clk_core
 report_cts

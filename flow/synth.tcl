@@ -87,7 +87,13 @@ set liberty {}
 foreach lib $::env(SS_LIBS) {
     lappend liberty -liberty $lib
 }
-abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use -constr $constraints -D 888.88
+# ABC maps for the period of clk_core that the flow's SDC sets
+set sdc_file [open $::env(SDC_FILE)]
+if {![regexp {set core_period\s+([0-9.]+)} [read $sdc_file] -> core_period]} {
+    error "no period of clk_core in $::env(SDC_FILE)"
+}
+close $sdc_file
+abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use -constr $constraints -D $core_period
 
 splitnets
 opt_clean -purge

@@ -78,10 +78,13 @@ $(VIEW_SPEF) &: $(VIEW_DB) flow/views/spef.tcl
 # Timing models and constraints
 # ============================================================================
 # The top drives the block's inputs itself, so the models are written from
-# the functional SDC without its driving cells
-$(VIEWS)/func_model.sdc: constraints/func.sdc
+# the functional SDC without its driving cells. A speed grade's SDC sets the
+# period and sources the functional SDC, which is written out in its place.
+$(VIEWS)/func_model.sdc: $(SDC_FILE) constraints/func.sdc
 	@mkdir -p $(VIEWS)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.part
+	{ grep -v '^source \[file join' $(SDC_FILE); \
+	  if [ $(SDC_FILE) != constraints/func.sdc ]; then cat constraints/func.sdc; fi; } \
+	  | sed '/^[[:space:]]*set_driving_cell/d' > $@.part
 	! grep -n set_driving_cell $@.part
 	mv $@.part $@
 
@@ -90,8 +93,11 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/func_model.sdc $(VIEWS)/$(DESIGN)_%.spef $(VI
 	$(call view_step,liberty_$*,$(VIEW_RUN) VIEW_CORNER=$* SDC_FILE=$(VIEWS)/func_model.sdc $(OPENROAD) flow/views/liberty.tcl)
 	@grep -h "^clock " $(VIEWS)/logs/liberty_$*.log
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEW_SPEF) $(VIEW_DB) flow/views/sdc.tcl flow/constraints.tcl
-	$(call view_step,sdc_$*,$(VIEW_RUN) VIEW_MODE=$* SDC_FILE=constraints/$*.sdc $(OPENROAD) flow/views/sdc.tcl)
+$(VIEWS)/$(DESIGN)_func.sdc: $(SDC_FILE) constraints/func.sdc $(VIEW_SPEF) $(VIEW_DB) flow/views/sdc.tcl flow/constraints.tcl
+	$(call view_step,sdc_func,$(VIEW_RUN) VIEW_MODE=func SDC_FILE=$(SDC_FILE) $(OPENROAD) flow/views/sdc.tcl)
+
+$(VIEWS)/$(DESIGN)_shift.sdc: constraints/shift.sdc $(VIEW_SPEF) $(VIEW_DB) flow/views/sdc.tcl flow/constraints.tcl
+	$(call view_step,sdc_shift,$(VIEW_RUN) VIEW_MODE=shift SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/views/sdc.tcl)
 
 # ============================================================================
 # Identity of the floorplan between two revisions

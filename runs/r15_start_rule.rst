@@ -296,11 +296,44 @@ figure of r13 and r14 again.
    Ingress words per kcycle, latency  1,000, 6        1,000, 6        1,000, 6        1,000, 6
    =================================  ==============  ==============  ==============  ==============
 
-The final's setup slack fell by 2.4 ps. Its worst path runs from the
-accumulator's fill to ``es_word1[72]`` through repair buffers that the ECO did
-not resize. Whether the loss comes from the detailed router's moves of
-neighbouring wires or from the loads of resized buffers nearby was not traced.
-The repair stage found it above the 5 ps margin and made no Vt swap.
+The final's setup slack fell by 2.45 ps. Its worst path is the same in both
+releases, from ``fill_select[1]`` of the accumulator to ``es_word1[72]``. The
+ECO stage found it above the 5 ps margin and made no Vt swap.
+
+Sign-off's timing script was run again on both databases with their sign-off
+extractions, and gave +8.792 and +6.341 ps, its reports equal to sign-off's.
+None of the path's 31 nets was routed again, and their wires, lengths and
+layers are the same in both DEFs. No cell on the path and no load of its nets
+was resized. The loss is coupling capacitance from wires that the ECO stage
+itself routed beside the path: new nets of the start rule, and the nets of
+resized repair buffers, which are routed again with them. Over half of it is
+one net, ``_17781_``, beside which the new net ``eco_start_second_out`` runs
+4.0 um on the next M6 track (+0.46 fF). The launch clock arrives 0.29 ps later
+for the same reason, and the capture clock 0.17 ps earlier because a rerouted
+net no longer runs beside its leaf net.
+
+.. table:: Stages of the worst path that changed (final, run r15)
+
+   ==============================================  ========  ========  ======  ==========================================
+   Stage                                           1.0 (ps)  1.1 (ps)  Change  Cause
+   ==============================================  ========  ========  ======  ==========================================
+   Launch clock at ``fill_select[1]``              258.571   258.860   +0.289  coupling from resized buffers' nets
+   ``fill_select[1]`` to QN, net ``_02062_``       84.461    84.138    -0.323  0.10 fF less coupling
+   ``load_slew3810`` BUFx3, net ``net3628``        85.053    85.208    +0.155  +0.15 fF, resized buffers' nets
+   ``load_slew3808`` BUFx6f, net ``net3626``       60.414    60.627    +0.213  +0.13 fF, nets of new ECO cells
+   ``_41223_`` AND3x2, net ``_17781_``             65.819    66.741    +0.922  ``eco_start_second_out``, +0.46 fF
+   ``_41224_`` INVx1                               27.015    27.256    +0.241  slower input slew
+   Other data stages                               -         -         +0.761  slew and coupling
+   Capture clock at ``es_word1[72]``               1099.305  1099.136  -0.169  0.48 fF less coupling on the leaf net
+   Slack                                           +8.792    +6.341    -2.451
+   ==============================================  ========  ========  ======  ==========================================
+
+Reading release 1.1's parasitics for the 31 path nets alone into release
+1.0's timing gives +6.331 ps, and the reverse +8.802 ps, so the path's own
+nets carry the whole loss. Crosstalk delay was not analysed. The ECO stage
+routes its nets with the default rule and without regard to the timing of
+neighbouring paths, so a later ECO on a thin margin should keep its new
+wires off the worst paths' nets or check their slack after extraction.
 
 Not checked or open
 -------------------

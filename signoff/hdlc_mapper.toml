@@ -1,7 +1,7 @@
 # ============================================================================
 # hdlc_mapper.toml : sign-off configuration of the base revision
 # ============================================================================
-include = ["signoff/hdlc_mapper.limits.toml", "signoff/hdlc_mapper_common.toml"]
+include = ["signoff/hdlc_mapper.limits.toml", "signoff/hdlc_mapper_modes.toml", "signoff/hdlc_mapper_common.toml"]
 design  = "design.json"
 
 # The routed database is the default; a stage's database can be judged with

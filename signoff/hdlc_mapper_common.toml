@@ -1,17 +1,6 @@
 # ============================================================================
-# hdlc_mapper_common.toml : modes, ports, macros, crossings and power of both revisions
+# hdlc_mapper_common.toml : ports, macros, crossings and power of every level
 # ============================================================================
-
-# ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ============================================================================
 # Scan ports in functional mode

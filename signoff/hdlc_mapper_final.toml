@@ -1,7 +1,7 @@
 # ============================================================================
 # hdlc_mapper_final.toml : sign-off configuration of the final revision
 # ============================================================================
-include = ["signoff/hdlc_mapper.limits.toml", "signoff/hdlc_mapper_common.toml"]
+include = ["signoff/hdlc_mapper.limits.toml", "signoff/hdlc_mapper_modes.toml", "signoff/hdlc_mapper_common.toml"]
 design  = "build/final/src/design_final.json"
 
 # The final revision's sources are the frozen RTL and bench with the patches
