@@ -242,3 +242,66 @@ was read from the RTL and is covered by the top-level ``+test=cfg_reset`` on
 release 1.1. The throughput row and the final revision's control frames are
 covered by the top-level testbench on release 1.1 (run r15).
 
+
+5. Review of the 1.2 GHz Speed Grade
+====================================
+
+Section 11 of the plan, which gives the speed grade's paths, levers and
+budgets, was reviewed against the requirements, the grade's limits and
+sections 4.4, 5, 7 and 9.5 of the plan, with concrete cases timed on release
+1.1's routed database and release 1.0's database after the tree at 833.33 ps
+and read from the kit's Liberty. The grade had not been routed when the
+review was made. Each finding was answered in the plan or the flow as given.
+
+.. table:: Findings of the review of the speed grade
+
+   ====  ========  ===========================================  ===========================================  ========================================
+   ID    Severity  Failing case                                 Fix                                          Covered by
+   ====  ========  ===========================================  ===========================================  ========================================
+   G1    High      The Vt-swap stage swaps flops on paths       Plan section 11.5 judges hold at FF after    G1_COVER
+                   short of setup and no hold repair follows.   the Vt stage; the grade's stage is judged
+                   A flop swapped to SLVT loses 4 to 6 ps of    by its swaps and FF hold
+                   FF hold (``write_data_q[4]``: +3.19 to
+                   -2.56 ps)
+   G2    Medium    ``write_pointer`` and the synchronous reset  Lever table: buffering, 250 ps or more;     G2_COVER
+                   fail through serial chains of repair         the chains are measured on the grade
+                   buffers (14 in 430 ps, 18 in 701 ps), not
+                   through logic, so SLVT and sizing on the
+                   logic were the wrong lever
+   G3    Medium    The database after the tree is release       Named as release 1.0; the fill loop is       Run r16; the grade's own database
+                   1.0, and on release 1.1 the fill loop        listed with +35.5 ps                         after the tree (run r17)
+                   passes by +35.5 ps, not 85 ps or more
+   G4    Low       Useful skew was excluded for a wrong reason  Restated as the hold cost at FF and the      Plan section 11.3
+                   (``es_word1`` launches with 493 ps or more   builder's lack of offsets; late clocks on
+                   to spare)                                    ``es_word1`` and the reset kept as fallback
+   G5    Medium    The derated tree costs the                   The derate cost is stated; the tree is held  G5_COVER
+                   ``write_pointer`` loop 13.9 ps at 0.6 ps of  near the base's latency
+                   nominal skew, and ``odu_slot_req`` 43.8 ps
+   G6    Medium    ``odu_slot_req`` passes five cells to        Listed with a sizing lever and a 30 ps aim   G6_COVER
+                   ``cm_current`` and keeps +21 ps after the
+                   tree, against "none needed"
+   G7    Medium    Spacing does not lower current density, and  Reason is coupling alone; the rule is        G7_COVER
+                   the rule cannot hold against the chip's      judged against the same build without it
+                   buses at the M7 band edges
+   G8    Low       The utilisation target (47.5%) did not       Derived by stage, target 47%                 G8_COVER
+                   cover the estimate of 1 to 2 points
+   G9    Low       Scan flops are kept out of sizing, so an     Lever: load splitting and the Vt swap        Plan section 11.3
+                   SDFHx1 launching into 17 fF (142.5 ps)
+                   cannot be upsized
+   G10   Low       An RTL change would conflict with the        An RTL change is a patch in eco/ on a copy,  Not needed (run r17)
+                   frozen release 1.1 RTL                       with a review, only where a path requires
+                                                                it
+   G11   Low       The 368 reset endpoints are those whose      Stated as such, with the 753 in its cone     Plan section 11.2
+                   worst path starts at the reset; its cone
+                   holds 753
+   G12   Low       The block's share of the IR limit was not    Stated (about 0.7% left to the chip)         Plan section 11.5
+                   stated
+   ====  ========  ===========================================  ===========================================  ========================================
+
+What was found correct: the port arithmetic (406.3 and 486.3 ps inside the
+block), the port-skew rule at 833.33 ps (41.7 ps, against 13.3 ps measured
+on release 1.1), the tables of section 11.2, the SLVT headroom and speed
+(15 to 18% at SS), the starting utilisation, the power and IR scaling with
+the scaled macro powers, the locked limits, the SDC's period variable and
+the rule's syntax. Not reviewed: crosstalk and electromigration, timing at
+TT and FF and in shift mode at 833.33 ps, and the bench at the new period.

@@ -703,10 +703,11 @@ ps.
 11.2 Paths at 833.33 ps
 -----------------------
 
-Run r16 timed both databases of release 1.1 of the base at 833.33 ps with
-nothing else changed (``scripts/period_paths.tcl``): the routed database with
-its sign-off extraction, and the database after the tree with placement
-parasitics. At 888.88 ps the script gives +9.42 and +10.76 ps, the figures of
+Run r16 timed two databases of the base at 833.33 ps with nothing else
+changed (``scripts/period_paths.tcl``): the routed database of release 1.1
+with its sign-off extraction, and the database of release 1.0 after the tree
+with placement parasitics. Release 1.1 is an ECO on the routed database, so
+it has no database after the tree of its own. At 888.88 ps the script gives +9.42 and +10.76 ps, the figures of
 sign-off and of the flow. A full-cycle path loses 55.55 ps and a half-cycle
 path (a falling-edge flop into a macro) 27.78 ps. Hold does not change.
 
@@ -727,7 +728,7 @@ path (a falling-edge flop into a macro) 27.78 ps. Hold does not change.
 Each cell gives the failing endpoints, the worst slack and the total negative
 slack. The next table splits them by unit and names the paths behind them.
 
-.. table:: Failing endpoints by unit (run r16, after the tree)
+.. table:: Failing endpoints by unit (run r16, release 1.0 after the tree)
 
    ============================  ======  =========  ==========  ==============================================
    Unit                          Count   Worst      Total       Worst paths
@@ -744,25 +745,34 @@ slack. The next table splits them by unit and names the paths behind them.
    ``u_stuffer.u_escape``        4       -8.2 ps    -17 ps      ``group_base_1`` to ``expanded_low_reach``
    ============================  ======  =========  ==========  ==============================================
 
-The one-cycle loops of the data path fare as follows at 833.33 ps on the
-database after the tree.
+The one-cycle loops of the data path fare as follows at 833.33 ps.
 
 * The accumulator's fill loop (``fill_select`` through the remainder select
   back to itself) passes. What fails is the position mux that the fill selects,
   from ``fill_select`` to the output words, which is a forward path.
 * The elastic store's ``write_pointer`` is the only register among the failing
   endpoints that closes a loop on itself (bit 0 to bits 4 to 7, 19 to 23
-  cells, -38.5 ps). The same bit drives the bank write data (-38.0 ps).
+  cells, -38.5 ps). The same bit drives the bank write data (-38.0 ps). Its
+  path is mostly a chain of 14 repair buffers in series (430 ps), with 247 ps
+  of logic, because bit 0 reaches 521 pins.
 * The head scheduler's side select (``threshold_met`` to ``front_side``) and
   the ingress store's ``entries`` are forward paths of 10 and 12 cells.
 * The mapper's counters and ``scrambler_state``, the CRC's first stage and
   the settings registers fail on the synchronous reset from
-  ``u_core_reset_sync``, which reaches 368 endpoints (53 failing). The
-  mapper's ``odu_data`` fails on the empty flag copy ``empty_5``.
-* The elastic store's read pointer, fill and read path into the mapper pass
-  with 85 ps or more, so the 6-cycle mapped latency needs no added stage.
+  ``u_core_reset_sync``. It is the worst start of 368 endpoints (53 failing)
+  and reaches 753 in all. Its worst path is 18 repair buffers in series (701
+  ps) and one gate. The mapper's ``odu_data`` fails on the empty flag copy
+  ``empty_5``.
+* The elastic store's fill closes a loop through the start rule's hold. On
+  the routed release 1.1 it passes with +35.5 ps, through five of the rule's
+  gates (+101.2 ps on release 1.0). The read pointer and the read path into
+  the mapper pass with 85 ps or more, so the 6-cycle mapped latency needs no
+  added stage.
 * Macro access passes with 365 ps. Macro setup fails on half-cycle paths from
   falling-edge flops, by 15.6 ps at most.
+* The worst ``odu_`` input, ``odu_slot_req``, is not captured at the edge. It
+  passes five cells, an INVx1 of 15 loads among them, to
+  ``u_rate_controller.cm_current``, and keeps +21.1 ps after the tree.
 
 11.3 Levers
 -----------
@@ -779,13 +789,15 @@ in the order of the table, and an RTL change only where these cannot reach.
    ==============================  ==========================================  ==================
    Position mux, side select,      SLVT on the path and sizing, in synthesis   50 ps or more
    entries, pair and segment data  at 833.33 ps and in every repair
-   ``write_pointer`` loop          SLVT and sizing on the loop's 19 to 23      40 ps
-                                   cells, placement of the pointer and its
-                                   bank data together
-   Synchronous reset               buffer tree by repair, SLVT on its leaves   40 ps
+   ``write_pointer`` loop and      buffering: the serial chains of repair      250 ps or more
+   synchronous reset               buffers replaced by a shallow tree, with
+                                   the loop's own loads near the driver
+   Launching flops (SDFHx1 into    load splitting and the Vt swap, since       25 to 30 ps
+   17 to 18 fF)                    scan flops are kept out of sizing
    Macro setup (half cycle)        sizing, placement of the falling-edge       15 ps
                                    flops at the macro pins
-   ``odu_`` inputs                 none needed (+21 ps after the tree)         -
+   ``odu_slot_req``                sizing of its INVx1 and BUFx2, to keep      10 ps
+                                   30 ps after the tree
    ==============================  ==========================================  ==================
 
 SLVT cells are about 15% faster than LVT at SS for the same footprint (a
@@ -795,11 +807,14 @@ thousand distinct cells, and 32% of the cells is about 9,500, so the Vt
 allowance is not the limit. Sizing and buffers add
 area, which the utilisation target below bounds.
 
-Useful skew is not used. The worst groups either close a loop on one register
-(``write_pointer``) or sit in chains of forward paths whose launch registers
-are themselves the capture of the paths before them, so an offset moves the
-miss rather than removing it, and it adds to the skew of the tree. No
+Useful skew is not used. It gains nothing on ``write_pointer``, which closes
+a loop on itself. Elsewhere the far side of most failing groups has setup to
+spare (``es_word1`` launches with 493 ps or more), but a later capture clock
+costs hold at FF on the same registers (the bank write data have 256 inputs
+under 45 ps of FF hold), and the tree builder has no offset of its own. No
 intended offset is listed, and the skew budget below holds the whole tree.
+A late clock on ``es_word1`` and on the reset register, which have the most
+hold to spare, is the fallback before any RTL change.
 
 11.4 Clock Tree
 ---------------
@@ -816,29 +831,49 @@ budgets stay those of section 4.4.
   sign-off allows registers on port paths 5% of the period (41.7 ps) or 30
   ps from the mean, and 40 ps is within it.
 
+The 5% derates on the unshared part of each clock path cost more than the
+nominal skew, and that cost grows with the insertion delay. The
+``write_pointer`` loop has 0.6 ps of nominal skew, but its bits sit on five
+leaf buffers that part at 160 ps, and it loses 13.9 ps to the tree. A port
+path gets no reconvergence credit, so ``odu_slot_req`` loses 43.8 ps of its
+486 ps to the derated tree. The grade's tree is therefore held near the
+base's latency (267 ps), and 300 ps stays the chip's allowance.
+
 Every trunk and branch net, that is every clock net but the leaf nets to the
 registers, clock gates and macros, is routed at twice the minimum spacing on
-M4 to M7, against coupling from the data buses and for current density at
-1.2 GHz. The rule is set after the tree is built (``CLOCK_NDR_SPACING``).
-Its cost is judged in insertion delay, skew, congestion and DRC against the
-base's tree.
+the clock layers, against coupling from the data buses. Spacing does not
+lower the current density, which no check of the flow measures. The rule is
+set after the tree is built (``CLOCK_NDR_SPACING``) on M4 to M7, and the
+routed tree uses no M7, so it binds on M4 to M6. The reserved M7 bands do
+not forbid it. Each rule wire blocks a track on either side, about 1% of the
+M4 to M6 tracks over the core. Its cost is judged in insertion delay, skew,
+congestion and DRC against the same build without the rule.
 
 11.5 Area, Hold and Power
 -------------------------
 
 The grade is counted as the final revision is, cells, taps and macros over the
 core, and its limit is 48%. The base's release 1.1 stands at 45.61% (8,932
-um2). Repair at the new period is expected to add buffers and upsized cells
-on the failing cones and hold cells for the faster SLVT cells, about 1 to 2%
-of the core, so the target is at most 47.5%, with half a point kept under the
-limit for the ECO stages.
+um2). Repair after the tree at the new period adds almost nothing, since it
+swaps Vt and sizes the cells that recovery sized down at 888.88 ps (a replay
+on release 1.0's tree ends 2 um2 smaller). Growth is expected at global
+routing and in the ECO stages, where the base grew by about 15 um2 at
+888.88 ps, and in hold cells for the faster SLVT cells. The target is 47%,
+which leaves 1 point (196 um2) under the limit for a later change. The own
+floorplan check holds the 48% limit; the target is tracked by stage in the
+run record.
 
 Hold is repaired at SS and FF with the flow's 5 ps margin. SLVT cells on
 short paths are faster at FF, so more hold cells are expected than at 888.88
-ps, and hold is judged at FF as well as SS.
+ps, and hold is judged at FF as well as SS. The last stage swaps Vt on paths
+short of setup without a hold repair after it, and a flop swapped to SLVT
+loses 4 to 6 ps of FF hold, so hold at FF is judged after that stage. The
+released base signs off at +3.2 ps of FF hold, under the flow's 5 ps margin,
+on a scan path from ``write_data_q[4]`` of an ingress-store wrapper.
 
 The dynamic power scales with the clock, so the workload's 89.4 mW of release
 1.1 becomes about 95 mW at 1.2 GHz before the added SLVT leakage. The macro
 powers for IR are the specification's full-load figures scaled by 1.2 / 1.125
 (3.2, 4.27 and 2.14 mW). The static drop of 2.11% scales with the current,
-to about 2.3%, under the 3% limit on each rail.
+to about 2.3%, under the 3% limit on each rail. The chip's grid above M9
+adds its own drop, so the block leaves it about 0.7% of the limit.
