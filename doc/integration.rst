@@ -16,8 +16,9 @@ these blocks, one for each client port. Its ports, protocols and registers
 are given in the interface document (hdlc_mapper Transmit Mapper: Interface),
 and its structure in the plan (hdlc_mapper Transmit Mapper: Plan).
 
-The block comes in two revisions, base and final. The final revision keeps the
-base's outline, pin placement, macro placement and power grid, so the chip
+The block comes in two revisions, base and final, and in a 1.2 GHz speed
+grade of the base (section 10). The final revision keeps the base's outline,
+pin placement, macro placement and power grid, so the chip
 floorplan, pin assignment and grid connection made for the base serve the
 final unchanged. ``make identity`` compares the two routed databases (die and
 core area, every pin with its order, layer and shapes, every macro's master,
@@ -440,7 +441,56 @@ then 871). Since each stage inverts, the chain's ``scan_out`` then gives the
 complement of what it gave before for the same pattern. A test program must
 take the chain lengths and polarities from the release 1.1 netlist.
 
-10. Not Checked
+10. Speed Grade
+===============
+
+The speed grade ``hdlc_mapper_1200`` is release 1.1 of the base with
+``clk_core`` at 833.33 ps (1.2 GHz), built again from the base's floorplan
+database (plan, section 11). It keeps the base's outline, pin placement,
+macro placement and power grid, which ``scripts/identity.py`` confirms
+against release 1.0 of the base, so the chip can place either grade in the
+same slot with the same floorplan, pin assignment and grid connection. Its
+views are built by ``make grade_views`` into ``build/base_1200/views``, with
+the names of the base's views. The timing models and the functional SDC are
+written from the grade's constraints, so the clock in them is 833.33 ps.
+
+The port budgets are the same absolute times as the base's, so the chip's
+side of each interface is unchanged. The block's own part of each port path
+is shorter, as the table gives.
+
+.. table:: Port timing of the speed grade
+
+   ============  ===========  ================  =====================  ======
+   Interface     Budget       Left in the block Worst slack            Run
+   ============  ===========  ================  =====================  ======
+   ``in_`` in    400 ps       406 ps            +157.5 ps              r17
+   ``in_`` out   400 ps       406 ps            +208.1 ps              r17
+   ``odu_`` in   320 ps       486 ps            +32.3 ps               r17
+   ``odu_`` out  320 ps       486 ps            +219.5 ps              r17
+   ============  ===========  ================  =====================  ======
+
+The tree is built again for the grade, so its register arrivals differ from
+the base's, and a chip that takes the grade must balance to the grade's own
+views.
+
+.. table:: Register arrivals of the speed grade, from the pin (run r17)
+
+   ==========================  ======================  ======================
+   Figure                      Base, release 1.1       Speed grade
+   ==========================  ======================  ======================
+   ``clk_core``, mean          SS 221.3 ps, FF 148.4   SS 206.8 ps, FF 139.0
+   ``clk_cfg``, mean           SS 76.4 ps, FF 47.8     SS 72.3 ps, FF 46.0
+   ``clk_core`` insertion      267.3 ps                257.4 ps
+   ``clk_core`` skew           37.4 ps                 39.4 ps
+   Port registers, ``clk_core``  13.3 ps               11.9 ps
+   Abstract check              pass                    pass
+   ==========================  ======================  ======================
+
+The grade's clock trunk and branch nets are routed at twice the minimum
+spacing on the clock layers (plan, section 11.4). The leaf nets to the
+registers, clock gates and macros keep the default rule.
+
+11. Not Checked
 ===============
 
 The following were not checked with these views:
@@ -463,9 +513,12 @@ The following were not checked with these views:
 * The memory macros have no layout in the GDS, so DRC and LVS at the chip do
   not see inside them.
 * Signal integrity was not checked in any revision. The extraction keeps
-  coupling capacitance, but no crosstalk delay or noise analysis was run, and
-  the clock nets are routed without a non-default rule of wider spacing or
-  shielding.
+  coupling capacitance, but no crosstalk delay or noise analysis was run. The
+  clock nets of the base and final revisions are routed without a
+  non-default rule of wider spacing or shielding. The speed grade's trunk and
+  branch nets have twice the minimum spacing, which halves their coupling to
+  neighbouring wires but was not judged by a crosstalk analysis either, and
+  its leaf nets have the default rule.
 * Electromigration was not checked. The kit's technology LEF carries no
   current-density limits, so neither the signal and clock wires nor the
   supply straps and vias were checked against any.

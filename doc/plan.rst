@@ -877,3 +877,28 @@ powers for IR are the specification's full-load figures scaled by 1.2 / 1.125
 (3.2, 4.27 and 2.14 mW). The static drop of 2.11% scales with the current,
 to about 2.3%, under the 3% limit on each rail. The chip's grid above M9
 adds its own drop, so the block leaves it about 0.7% of the limit.
+
+11.6 Outcome
+------------
+
+The first build of the grade (run r17) met 833.33 ps with the flow's own
+levers and no RTL change. Synthesis gave the same netlist as at 888.88 ps,
+so the gain came from repair at the new period: Vt swaps and sizing after
+the tree and at global routing, and the Vt stage on the routed database.
+Repair at the new period also shortened the chains of finding G2 (14 buffers
+in series on ``write_pointer`` became 8, and 18 on the reset 11).
+
+.. table:: The grade against its plan (run r17)
+
+   ========================  ==================  ==================
+   Figure                    Plan                Run r17
+   ========================  ==================  ==================
+   Setup, SS                 >= 0                +6.6 ps
+   Hold, SS and FF           >= 0                +3.1 ps (FF)
+   ``odu_`` input slack      +30 ps              +32.3 ps
+   Utilisation               47%, limit 48%      45.66%
+   SLVT                      <= 32%              6.0%
+   Insertion, skew           300 ps, 40 ps       257.4 ps, 39.4 ps
+   Static IR drop            about 2.3%, 3%      2.26%
+   Power on the workload     about 95 mW         95.4 mW
+   ========================  ==================  ==================

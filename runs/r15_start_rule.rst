@@ -345,5 +345,5 @@ Not checked or open
 * The unit case ``escape_slots`` at 12 escape slots fails on both releases
   (E5), a build that is not made.
 * Signal integrity and electromigration were not checked (integration notes,
-  section 10).
+  section 11).
 

@@ -42,7 +42,7 @@ stages swapped Vt on its worst paths after the tree.
 The failures are register-to-register paths, with a few half-cycle paths
 into the macros. Input, output, macro-access and clock-gate paths pass. The
 tables by group and unit and the reading of the loops are in the plan
-(hdlc_mapper Transmit Mapper: Design Plan, section 11.2). Among the failing
+(hdlc_mapper Transmit Mapper: Plan, section 11.2). Among the failing
 endpoints, only the elastic store's ``write_pointer`` closes a loop on itself,
 from bit 0 to bits 4 to 7 through 19 to 23 cells. The synchronous reset from
 ``u_core_reset_sync`` starts 40 of the routed failures and 53 of those after

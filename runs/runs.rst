@@ -50,6 +50,19 @@ same run, with the RTL change of commit 7c749e9 (``eco/fix_rtl.patch``).
    r15    final     7c749e9   GDS, release    +6.3            0         +1.7       0         0           5,049
    =====  ========  ========  ==============  ==============  ========  =========  ========  ==========  ==========
 
+.. table:: Runs of the speed grade at 833.33 ps
+
+   =====  ==================  ==================  ==============  ========  =========  ========  ===  ==========
+   Run    Build               Stage reached       Setup WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+   =====  ==================  ==================  ==============  ========  =========  ========  ===  ==========
+   r16    base 1.1, routed    timing only         -46.1           -3,481    +13.8 (b)  -         -    4,586
+   r17    grade               GDS, partial (c)    +6.6            0         +3.1       0         0    4,596
+   r17    grade, no rule      detailed route      +15.9 (d)       0         -          0         0    -
+   =====  ==================  ==================  ==============  ========  =========  ========  ===  ==========
+
+(b) SS only. (c) ``signoff run --only timing,layout,logic``. (d) At global
+route after repair, against +15.1 ps with the rule.
+
 Sign-off of the final in r12 failed ``electrical`` (73 slew misses); r13
 passes every check. r14 built both revisions again from an empty build
 folder, with the final's bench case for the inserter's credit, and gave the

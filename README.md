@@ -7,7 +7,9 @@ control-escape octets, and maps the stuffed stream into the OPU4 payload
 under GMP for the ODU framer at its east edge, scrambled with x^43 + 1. It is
 built flat in ASAP7 at 1.125 GHz with nine SRAM macros, in an outline of
 175.392 x 118.800 um that both revisions share. The final revision adds a
-control-frame inserter, built from the base's floorplan database.
+control-frame inserter, built from the base's floorplan database. The speed
+grade `hdlc_mapper_1200` is the base at 1.2 GHz in the same outline, pins,
+macros and grid.
 
 ![Routed base revision](doc/layout.png)
 
@@ -16,9 +18,23 @@ from its database by `scripts/layout_picture.py`: cell density, the nine
 macros by name, the six reserved M7 bands and the pin edges. The final
 revision's picture, in the same outline, is `doc/layout_final.png` (run r13).
 Release 1.1 adds 37 and 40 cells beside the elastic store and moves none, so
-its layouts are not drawn again.
+its layouts are not drawn again. The speed grade's picture is
+`doc/layout_1200.png` (run r17).
 
 ## Status
+
+**Release 1.2** (in progress) adds the speed grade `hdlc_mapper_1200`:
+release 1.1 of the base with `clk_core` at 833.33 ps, built again from the
+base's floorplan database (plan, section 11; `make grade`). Its first build,
+run r17 on the flow of commit 10e8bf4, meets every timing target with the
+flow's own repair and no RTL change: `signoff run --only
+timing,layout,logic` passes its 20 checks (setup +6.6 ps, hold +3.1 ps), the
+own checks pass, and `scripts/identity.py` finds its outline, pins, macros
+and grid identical to release 1.0 of the base. The whole sign-off of every
+level, with the grade's bench at 833.33 ps, coverage, mutants, gate-level
+simulation, DRC and LVS, is run r18 (`make signoff` in a clean checkout of
+commit 2433eef), which is not yet recorded here, so the grade is not yet
+signed off and release 1.2 is not yet named.
 
 **Release 1.1** of both revisions removes the underrun of a frame that
 starts on an empty elastic store with a split last word, by the start rule of
@@ -67,7 +83,7 @@ Listed misses and weaknesses:
   only by a trial case outside the bench (run r14). Throughput with the
   inserter on is measured at a 6,000-cycle interval (interface, section 9.7).
 - Signal integrity and electromigration were not checked (integration notes,
-  section 10). `flow/eco_fix_repair.tcl` repeats the Vt swap loop of
+  section 11). `flow/eco_fix_repair.tcl` repeats the Vt swap loop of
   `flow/eco_vt.tcl`, and `flow/eco.tcl` and `flow/eco_slew.tcl` share code;
   all are stage inputs of databases that were signed off.
 
@@ -76,30 +92,32 @@ Listed misses and weaknesses:
 The table gives each target of the specification against the measured figure
 of each revision. Release 1.0 is from run r14 (`make signoff` on commit
 8490ded), whose figures equal those of run r13 and of the release 1.0
-databases that run r15 rebuilt. Release 1.1 is from run r15. Own-check
-figures are from the same databases.
+databases that run r15 rebuilt. Release 1.1 is from run r15. The speed
+grade is from run r17, whose sign-off left out the bench, coverage, mutant,
+gate-level, DRC and LVS checks (run r18 runs them). Own-check figures are
+from the same databases.
 
-| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) |
-|---|---|---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +9.4 ps | +6.3 ps |
-| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps |
-| `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass |
-| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF | both timed | both timed | both timed |
-| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 18.9 ps |
-| Utilisation | 44% at RTL freeze; final <= 48% | 45.58% routed | 47.995% | 45.61% | 47.969%, 6.03 um2 left |
-| Identity | outline, pins, macros, grid | - | identical to the base | identical to base 1.0 | identical to final 1.0 |
-| ECO against 1.0 | no cell moved or removed | - | - | 37 cells added, 80 nets rerouted | 40 added, 122 resized, 318 nets rerouted |
-| Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% | 5.8% | 8.1% |
-| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% | 2.11%, 1.91% | 2.11% worst rail | 2.11% worst rail |
-| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on |
-| Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 |
-| Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule case passes | none, start-rule and control start-rule cases pass |
-| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.3 ps, 37.4 ps | 275.2 ps, 38.8 ps |
-| Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,013 cells | 32,844 cells |
-| Scan | full scan, 8 chains | flush passes | flush passes | flush passes, new flops on chain 4 | flush passes, new flops on chain 5 |
-| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 98.17%, 97.50%; 28/30, 19/20 |
-| DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.4 mW | 90.5 mW |
+| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) | Grade 1.2 (r17) |
+|---|---|---|---|---|---|---|
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +9.4 ps | +6.3 ps | 833.33 ps: +6.6 ps |
+| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps | +3.1 ps |
+| `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass |
+| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF | both timed | both timed | both timed | both timed |
+| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 18.9 ps | 11.9 ps |
+| Utilisation | 44% at RTL freeze; final <= 48% | 45.58% routed | 47.995% | 45.61% | 47.969%, 6.03 um2 left | 45.66% (target 47%) |
+| Identity | outline, pins, macros, grid | - | identical to the base | identical to base 1.0 | identical to final 1.0 | identical to base 1.0 |
+| ECO against 1.0 | no cell moved or removed | - | - | 37 cells added, 80 nets rerouted | 40 added, 122 resized, 318 nets rerouted | - (built again) |
+| Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% | 5.8% | 8.1% | 6.0% |
+| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% | 2.11%, 1.91% | 2.11% worst rail | 2.11% worst rail | 2.26% worst rail (scaled macro power) |
+| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on | not yet run |
+| Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 | not yet run |
+| Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule case passes | none, start-rule and control start-rule cases pass | as base 1.1 (same RTL) |
+| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.3 ps, 37.4 ps | 275.2 ps, 38.8 ps | 257.4 ps, 39.4 ps; trunk at twice the spacing |
+| Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,013 cells | 32,844 cells | 30,104 cells |
+| Scan | full scan, 8 chains | flush passes | flush passes | flush passes, new flops on chain 4 | flush passes, new flops on chain 5 | flush passes |
+| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 98.17%, 97.50%; 28/30, 19/20 | not yet run |
+| DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | not yet run, not yet run, 0 |
+| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.4 mW | 90.5 mW | 95.4 mW at 1.2 GHz |
 
 ## Use
 
@@ -119,11 +137,15 @@ into `build/base/`, `make finish` continues to the GDS, `make final` builds
 the final revision into `build/final/` from the base's floorplan database,
 and `make base_eco` and `make final_eco` build release 1.1 of each revision
 into `build/base_eco/` and `build/final_eco/` as an ECO on its release 1.0
-database. `make signoff` builds the base's floorplan, then both flows side by
-side, each followed by its sign-off, its release 1.1 ECO and that ECO's
-sign-off, then runs the project's own checks on all four databases and the
-identity script between the base and the final and between each release 1.1
-database and its release 1.0 database. `make views` writes the hand-off views
+database. `make grade` builds the speed grade into `build/base_1200/` from
+the base's floorplan database, and `make grade_views` writes its views.
+`make signoff` builds the base's floorplan, then the base, the final and the
+grade side by side, each revision followed by its sign-off, its release 1.1
+ECO and that ECO's sign-off and the grade by its sign-off, then runs the
+project's own checks on all five databases and the identity script between
+the base and the final, between each release 1.1 database and its release
+1.0 database, and between the base and the grade. `make ci` also places the
+grade and runs its early check. `make views` writes the hand-off views
 of a revision (`BUILD=build/final` for the final; for release 1.1,
 `BUILD=build/base_eco ECO_START_BUILD=build/base`, and the same for the
 final). Stages
@@ -143,9 +165,9 @@ mutant survivors with `make -f tests/proofs/proofs.mk proofs`.
 | `macros/` | Simulation models of the three macros |
 | `tb/`, `tests/` | Top-level testbench, unit testbenches, model tests, cases |
 | `model/` | Python reference model and case generator |
-| `constraints/` | SDC of the modes `func` and `shift` |
+| `constraints/` | SDC of the modes `func` and `shift`, and the speed grade's period |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, view writers |
 | `scripts/` | The project's own checks and report tools |
-| `signoff/` | Sign-off configuration of both revisions and of their release 1.1, locked limits, open items |
+| `signoff/` | Sign-off configuration of both revisions, their release 1.1 and the speed grade, locked limits, open items |
 | `doc/` | Plan, interface, integration notes, design review |
 | `runs/` | Run table and run records |
