@@ -258,13 +258,13 @@ review was made. Each finding was answered in the plan or the flow as given.
    ====  ========  ===========================================  ===========================================  ========================================
    ID    Severity  Failing case                                 Fix                                          Covered by
    ====  ========  ===========================================  ===========================================  ========================================
-   G1    High      The Vt-swap stage swaps flops on paths       Plan section 11.5 judges hold at FF after    G1_COVER
-                   short of setup and no hold repair follows.   the Vt stage; the grade's stage is judged
+   G1    High      The Vt-swap stage swaps flops on paths       Plan section 11.5 judges hold at FF after    Run r17: the Vt stage swapped 117
+                   short of setup and no hold repair follows.   the Vt stage; the grade's stage is judged    cells, FF hold stayed at +3.1 ps
                    A flop swapped to SLVT loses 4 to 6 ps of    by its swaps and FF hold
                    FF hold (``write_data_q[4]``: +3.19 to
                    -2.56 ps)
-   G2    Medium    ``write_pointer`` and the synchronous reset  Lever table: buffering, 250 ps or more;     G2_COVER
-                   fail through serial chains of repair         the chains are measured on the grade
+   G2    Medium    ``write_pointer`` and the synchronous reset  Lever table: buffering, 250 ps or more;      Run r17: 8 and 11 buffers in series,
+                   fail through serial chains of repair         the chains are measured on the grade         paths at +269.0 and +67.0 ps
                    buffers (14 in 430 ps, 18 in 701 ps), not
                    through logic, so SLVT and sizing on the
                    logic were the wrong lever
@@ -274,16 +274,16 @@ review was made. Each finding was answered in the plan or the flow as given.
    G4    Low       Useful skew was excluded for a wrong reason  Restated as the hold cost at FF and the      Plan section 11.3
                    (``es_word1`` launches with 493 ps or more   builder's lack of offsets; late clocks on
                    to spare)                                    ``es_word1`` and the reset kept as fallback
-   G5    Medium    The derated tree costs the                   The derate cost is stated; the tree is held  G5_COVER
-                   ``write_pointer`` loop 13.9 ps at 0.6 ps of  near the base's latency
+   G5    Medium    The derated tree costs the                   The derate cost is stated; the tree is held  Run r17: insertion 257.4 ps, skew
+                   ``write_pointer`` loop 13.9 ps at 0.6 ps of  near the base's latency                      39.4 ps
                    nominal skew, and ``odu_slot_req`` 43.8 ps
-   G6    Medium    ``odu_slot_req`` passes five cells to        Listed with a sizing lever and a 30 ps aim   G6_COVER
+   G6    Medium    ``odu_slot_req`` passes five cells to        Listed with a sizing lever and a 30 ps aim   Run r17: +32.3 ps after routing
                    ``cm_current`` and keeps +21 ps after the
                    tree, against "none needed"
-   G7    Medium    Spacing does not lower current density, and  Reason is coupling alone; the rule is        G7_COVER
-                   the rule cannot hold against the chip's      judged against the same build without it
+   G7    Medium    Spacing does not lower current density, and  Reason is coupling alone; the rule is        Run r17 with and without the rule;
+                   the rule cannot hold against the chip's      judged against the same build without it     ``make check_clock_rule``
                    buses at the M7 band edges
-   G8    Low       The utilisation target (47.5%) did not       Derived by stage, target 47%                 G8_COVER
+   G8    Low       The utilisation target (47.5%) did not       Derived by stage, target 47%                 Run r17: 45.66%
                    cover the estimate of 1 to 2 points
    G9    Low       Scan flops are kept out of sizing, so an     Lever: load splitting and the Vt swap        Plan section 11.3
                    SDFHx1 launching into 17 fF (142.5 ps)

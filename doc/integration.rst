@@ -460,14 +460,14 @@ is shorter, as the table gives.
 
 .. table:: Port timing of the speed grade
 
-   ============  ===========  ================  =====================  ======
-   Interface     Budget       Left in the block Worst slack            Run
-   ============  ===========  ================  =====================  ======
-   ``in_`` in    400 ps       406 ps            +157.5 ps              r17
-   ``in_`` out   400 ps       406 ps            +208.1 ps              r17
-   ``odu_`` in   320 ps       486 ps            +32.3 ps               r17
-   ``odu_`` out  320 ps       486 ps            +219.5 ps              r17
-   ============  ===========  ================  =====================  ======
+   ============  ===========  =================  =====================  ======
+   Interface     Budget       Left in the block  Worst slack            Run
+   ============  ===========  =================  =====================  ======
+   ``in_`` in    400 ps       406 ps             +157.5 ps              r17
+   ``in_`` out   400 ps       406 ps             +208.1 ps              r17
+   ``odu_`` in   320 ps       486 ps             +32.3 ps               r17
+   ``odu_`` out  320 ps       486 ps             +219.5 ps              r17
+   ============  ===========  =================  =====================  ======
 
 The tree is built again for the grade, so its register arrivals differ from
 the base's, and a chip that takes the grade must balance to the grade's own
@@ -475,16 +475,16 @@ views.
 
 .. table:: Register arrivals of the speed grade, from the pin (run r17)
 
-   ==========================  ======================  ======================
-   Figure                      Base, release 1.1       Speed grade
-   ==========================  ======================  ======================
-   ``clk_core``, mean          SS 221.3 ps, FF 148.4   SS 206.8 ps, FF 139.0
-   ``clk_cfg``, mean           SS 76.4 ps, FF 47.8     SS 72.3 ps, FF 46.0
-   ``clk_core`` insertion      267.3 ps                257.4 ps
-   ``clk_core`` skew           37.4 ps                 39.4 ps
-   Port registers, ``clk_core``  13.3 ps               11.9 ps
-   Abstract check              pass                    pass
-   ==========================  ======================  ======================
+   ==============================  ======================  ======================
+   Figure                          Base, release 1.1       Speed grade
+   ==============================  ======================  ======================
+   ``clk_core``, mean              SS 221.3 ps, FF 148.4   SS 206.8 ps, FF 139.0
+   ``clk_cfg``, mean               SS 76.4 ps, FF 47.8     SS 72.3 ps, FF 46.0
+   ``clk_core`` insertion          267.3 ps                257.4 ps
+   ``clk_core`` skew               37.4 ps                 39.4 ps
+   Port registers, ``clk_core``    13.3 ps                 11.9 ps
+   Abstract check                  pass                    pass
+   ==============================  ======================  ======================
 
 The grade's clock trunk and branch nets are routed at twice the minimum
 spacing on the clock layers (plan, section 11.4). The leaf nets to the
