@@ -14,6 +14,21 @@ hdlc_mapper,setup_slack_ns,0.009768
 hdlc_mapper,synth_cells,29248
 hdlc_mapper,timed_endpoints,23774
 hdlc_mapper,wire_length_um,217706
+hdlc_mapper_1200,bench_ingress_words_per_kcycle,1000
+hdlc_mapper_1200,bench_mapped_latency_cycles,6
+hdlc_mapper_1200,cell_area_um2,4596.24
+hdlc_mapper_1200,core_area_um2,19584.3
+hdlc_mapper_1200,die_area_um2,20836.6
+hdlc_mapper_1200,excepted_endpoints,320
+hdlc_mapper_1200,exceptions,26
+hdlc_mapper_1200,hold_slack_ns,0.003054
+hdlc_mapper_1200,max_delays_ns,15.8333
+hdlc_mapper_1200,period_ns,0.83333
+hdlc_mapper_1200,power_mw,95.4315
+hdlc_mapper_1200,setup_slack_ns,0.006557
+hdlc_mapper_1200,synth_cells,29432
+hdlc_mapper_1200,timed_endpoints,23786
+hdlc_mapper_1200,wire_length_um,224795
 hdlc_mapper_eco,bench_ingress_words_per_kcycle,1000
 hdlc_mapper_eco,bench_mapped_latency_cycles,6
 hdlc_mapper_eco,cell_area_um2,4585.64
