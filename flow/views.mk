@@ -5,7 +5,9 @@
 # ============================================================================
 # Views of the revision in $(BUILD)
 # ============================================================================
-export VIEWS        ?= $(BUILD)/views
+# Set here, not taken from the environment, so that a sub-make of another
+# build (the speed grade's) writes its views under its own build folder
+export VIEWS         = $(BUILD)/views
 VIEW_THREADS         = 4
 VIEW_CORNERS         = SS TT FF
 VIEW_LIBERTY_CORNERS = SS FF

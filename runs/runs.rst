@@ -58,10 +58,17 @@ same run, with the RTL change of commit 7c749e9 (``eco/fix_rtl.patch``).
    r16    base 1.1, routed    timing only         -46.1           -3,481    +13.8 (b)  -         -    4,586
    r17    grade               GDS, partial (c)    +6.6            0         +3.1       0         0    4,596
    r17    grade, no rule      detailed route      +15.9 (d)       0         -          0         0    -
+   r18    grade               GDS, sign-off       +6.6            0         +3.1       0         0    4,596
+   r19    grade               GDS, release        +6.6            0         +3.1       0         0    4,596
    =====  ==================  ==================  ==============  ========  =========  ========  ===  ==========
 
 (b) SS only. (c) ``signoff run --only timing,layout,logic``. (d) At global
 route after repair, against +15.1 ps with the rule.
+
+r18 and r19 are whole ``make signoff`` runs from an empty build folder, which
+also built every revision of releases 1.0 and 1.1 again with the figures of
+r15. r18's build was lost before its release run; r19 repeated it and ran
+``signoff run --release`` on the grade (release 1.2).
 
 Sign-off of the final in r12 failed ``electrical`` (73 slew misses); r13
 passes every check. r14 built both revisions again from an empty build
