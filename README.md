@@ -23,18 +23,24 @@ its layouts are not drawn again. The speed grade's picture is
 
 ## Status
 
-**Release 1.2** (in progress) adds the speed grade `hdlc_mapper_1200`:
-release 1.1 of the base with `clk_core` at 833.33 ps, built again from the
-base's floorplan database (plan, section 11; `make grade`). Its first build,
-run r17 on the flow of commit 10e8bf4, meets every timing target with the
-flow's own repair and no RTL change: `signoff run --only
-timing,layout,logic` passes its 20 checks (setup +6.6 ps, hold +3.1 ps), the
-own checks pass, and `scripts/identity.py` finds its outline, pins, macros
-and grid identical to release 1.0 of the base. The whole sign-off of every
-level, with the grade's bench at 833.33 ps, coverage, mutants, gate-level
-simulation, DRC and LVS, is run r18 (`make signoff` in a clean checkout of
-commit 2433eef), which is not yet recorded here, so the grade is not yet
-signed off and release 1.2 is not yet named.
+**Release 1.2** adds the speed grade `hdlc_mapper_1200`: release 1.1 of
+the base with `clk_core` at 833.33 ps, built again from the base's floorplan
+database (plan, section 11; `make grade`), with no RTL change and the trunk
+and branch nets of its clock tree at twice the minimum spacing. Run r19 built
+every level with `make signoff` in a clean checkout of commit 9813806
+(3 h 13 min), and `signoff run --release` then passed on the grade:
+
+| Level | Sign-off (`make signoff`, r19) | `signoff run --release` | Own checks, identity |
+|---|---|---|---|
+| `hdlc_mapper` (base, release 1.0) | SIGNOFF PASS, 28 checks | - (run r14) | pass |
+| `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 29 checks | - (run r14) | pass, identical to the base |
+| `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 29 checks | - (run r15) | pass, identical to base 1.0 |
+| `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | - (run r15) | pass, identical to final 1.0 |
+| `hdlc_mapper_1200` (speed grade, release 1.2) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (r19) | pass, identical to base 1.0 |
+
+Release 1.2 is commit d9e0a39, which records run r19; its figures are those
+of the grade's column below. The figures of releases 1.0 and 1.1 in r19 equal
+those of r15. The grade's views are built by `make grade_views` (r19).
 
 **Release 1.1** of both revisions removes the underrun of a frame that
 starts on an empty elastic store with a split last word, by the start rule of
@@ -82,6 +88,10 @@ Listed misses and weaknesses:
   with nothing draining; the overrun that a credit of 26 causes was reproduced
   only by a trial case outside the bench (run r14). Throughput with the
   inserter on is measured at a 6,000-cycle interval (interface, section 9.7).
+- The speed grade has +6.6 ps of setup slack and 39.4 ps of skew against
+  the plan's 40 ps. Its ECO stage recovers area and routes every net again,
+  which costs about 31 ps that the Vt stage regains; the Vt stage swaps by
+  slack with no hold guard of its own (FF hold stayed at +3.1 ps).
 - Signal integrity and electromigration were not checked (integration notes,
   section 11). `flow/eco_fix_repair.tcl` repeats the Vt swap loop of
   `flow/eco_vt.tcl`, and `flow/eco.tcl` and `flow/eco_slew.tcl` share code;
@@ -93,11 +103,10 @@ The table gives each target of the specification against the measured figure
 of each revision. Release 1.0 is from run r14 (`make signoff` on commit
 8490ded), whose figures equal those of run r13 and of the release 1.0
 databases that run r15 rebuilt. Release 1.1 is from run r15. The speed
-grade is from run r17, whose sign-off left out the bench, coverage, mutant,
-gate-level, DRC and LVS checks (run r18 runs them). Own-check figures are
-from the same databases.
+grade is from run r19 (release 1.2), whose figures equal those of r17 and
+r18. Own-check figures are from the same databases.
 
-| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) | Grade 1.2 (r17) |
+| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) | Grade 1.2 (r19) |
 |---|---|---|---|---|---|---|
 | `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +9.4 ps | +6.3 ps | 833.33 ps: +6.6 ps |
 | Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps | +3.1 ps |
@@ -109,14 +118,14 @@ from the same databases.
 | ECO against 1.0 | no cell moved or removed | - | - | 37 cells added, 80 nets rerouted | 40 added, 122 resized, 318 nets rerouted | - (built again) |
 | Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% | 5.8% | 8.1% | 6.0% |
 | Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% | 2.11%, 1.91% | 2.11% worst rail | 2.11% worst rail | 2.26% worst rail (scaled macro power) |
-| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on | not yet run |
-| Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 | not yet run |
+| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on | 1,000 at 1.2 GHz |
+| Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 | 6 |
 | Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule case passes | none, start-rule and control start-rule cases pass | as base 1.1 (same RTL) |
 | Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.3 ps, 37.4 ps | 275.2 ps, 38.8 ps | 257.4 ps, 39.4 ps; trunk at twice the spacing |
 | Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,013 cells | 32,844 cells | 30,104 cells |
 | Scan | full scan, 8 chains | flush passes | flush passes | flush passes, new flops on chain 4 | flush passes, new flops on chain 5 | flush passes |
-| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 98.17%, 97.50%; 28/30, 19/20 | not yet run |
-| DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | not yet run, not yet run, 0 |
+| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 98.17%, 97.50%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 |
+| DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.4 mW | 90.5 mW | 95.4 mW at 1.2 GHz |
 
 ## Use
