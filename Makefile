@@ -93,7 +93,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_3_resized.odb $(call inputs,3_4_detail)
 # Checks
 # ============================================================================
 function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(notdir $(BUILD))
 
 early: $(BUILD)/3_2_gpl.odb
 	$(SIGNOFF) --early $(BUILD)/3_2_gpl.odb --out build/signoff/early_$(notdir $(BUILD))
@@ -106,7 +106,8 @@ check_placed: $(BUILD)/3_place.odb
 
 # The test command: specification and bench, the flow through global
 # placement, the early sign-off and the floorplan check, for the base and
-# for the speed grade
+# for the speed grade; the metal level's specification and bench, with the
+# unit testbench and the proof of its counter stop
 ci:
 	$(MAKE) function
 	$(MAKE) global_place
@@ -116,6 +117,9 @@ ci:
 	$(GRADE_MAKE) global_place
 	$(GRADE_MAKE) early
 	$(GRADE_MAKE) check_floorplan
+	$(METAL_MAKE) metal_sources
+	$(METAL_MAKE) function
+	$(METAL_MAKE) check_metal_unit check_counter_stop
 
 clean:
 	rm -rf $(BUILD)
@@ -126,6 +130,12 @@ include flow/grade.mk
 endif
 ifdef ECO_START_BUILD
 include flow/eco_fix.mk
+endif
+ifdef SPARE_START_BUILD
+include flow/spare.mk
+endif
+ifdef METAL_START_BUILD
+include flow/metal.mk
 endif
 include flow/views.mk
 
@@ -198,14 +208,45 @@ period_paths:
 	    PERIOD_OUT=$(BUILD)/reports/period_paths $(OPENROAD) scripts/period_paths.tcl
 
 # ============================================================================
+# Release 1.3: spare cells in the base layers and a metal-only change
+# ============================================================================
+# The spare level adds clusters of spare cells to release 1.1's routed
+# database of the base (flow/spare.mk). The metal level maps the change of
+# eco/metal_rtl.patch onto those spares in wires and vias alone
+# (flow/metal.mk); its sources are written by eco/apply_metal.sh.
+SPARE_BUILD = build/base_spare
+METAL_BUILD = build/base_metal
+SPARE_MAKE  = $(MAKE) BUILD=$(SPARE_BUILD) SPARE_START_BUILD=$(BASE_ECO_BUILD) \
+              DESIGN_JSON=$(BASE_ECO_BUILD)/src/design.json SIGNOFF_CONFIG=signoff/$(DESIGN)_spare.toml
+METAL_MAKE  = $(MAKE) BUILD=$(METAL_BUILD) METAL_START_BUILD=$(SPARE_BUILD) \
+              DESIGN_JSON=$(METAL_BUILD)/src/design.json SIGNOFF_CONFIG=signoff/$(DESIGN)_metal.toml
+
+.PHONY: spare metal spare_views metal_views
+spare:
+	+$(SPARE_MAKE) spare_level
+
+metal:
+	+$(METAL_MAKE) metal_sources
+	+$(METAL_MAKE) synth metal_level
+
+spare_views:
+	+$(SPARE_MAKE) views
+
+metal_views:
+	+$(METAL_MAKE) views
+
+# ============================================================================
 # Sign-off of every level: every check of signoff, then the own checks
 # ============================================================================
 # The final revision and the speed grade need only the base's floorplan, so
 # once that is built the three flows run side by side. Each revision's flow
-# is followed by its sign-off run and then by its release 1.1 ECO and that
-# ECO's sign-off; the grade's flow by its sign-off. The base and the grade
-# take half the threads, since the final's flow is the longest. Every check
-# runs, and the target fails at the end if any of them failed.
+# is followed by its release 1.1 ECO and by the sign-off runs of both; the
+# grade's flow by its sign-off. As soon as release 1.1 of the base is routed,
+# the two levels of release 1.3 start as a chain of their own: the spare
+# level, the dry run of the change on it, its sign-off, then the metal level
+# and its sign-off. The base, the grade and release 1.3 take half the
+# threads, since the final's flow is the longest. Every check runs, and the
+# target fails at the end if any of them failed.
 HALF = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 .PHONY: signoff
@@ -214,9 +255,17 @@ signoff:
 	@mkdir -p build/signoff
 	@status=0; \
 	{ $(MAKE) --no-print-directory finish && \
-	  $(MAKE) --no-print-directory signoff_base THREADS=$(HALF) && \
 	  $(MAKE) --no-print-directory base_eco THREADS=$(HALF) && \
-	  $(BASE_ECO_MAKE) --no-print-directory signoff_base_eco THREADS=$(HALF); } > build/signoff/base.log 2>&1 & base=$$!; \
+	  { { $(MAKE) --no-print-directory spare THREADS=$(HALF) && \
+	      $(METAL_MAKE) --no-print-directory metal_sources && \
+	      $(METAL_MAKE) --no-print-directory metal_dry_run THREADS=$(HALF) && \
+	      $(SPARE_MAKE) --no-print-directory signoff_spare THREADS=$(HALF) && \
+	      $(MAKE) --no-print-directory metal THREADS=$(HALF) && \
+	      $(METAL_MAKE) --no-print-directory signoff_metal THREADS=$(HALF); } > build/signoff/release_1_3.log 2>&1 & \
+	    spare=$$!; \
+	    $(MAKE) --no-print-directory signoff_base THREADS=$(HALF); first=$$?; \
+	    $(BASE_ECO_MAKE) --no-print-directory signoff_base_eco THREADS=$(HALF) && test $$first = 0; second=$$?; \
+	    wait $$spare && test $$second = 0; }; } > build/signoff/base.log 2>&1 & base=$$!; \
 	{ $(FINAL_MAKE) --no-print-directory finish && \
 	  $(FINAL_MAKE) --no-print-directory signoff_final && \
 	  $(MAKE) --no-print-directory final_eco && \
@@ -226,19 +275,23 @@ signoff:
 	wait $$base || status=1; \
 	wait $$final || status=1; \
 	wait $$grade || status=1; \
-	cat build/signoff/base.log build/signoff/final.log build/signoff/grade.log; \
+	cat build/signoff/base.log build/signoff/release_1_3.log build/signoff/final.log build/signoff/grade.log; \
 	$(MAKE) checks || status=1; \
 	$(FINAL_MAKE) checks || status=1; \
 	$(BASE_ECO_MAKE) checks || status=1; \
 	$(FINAL_ECO_MAKE) checks || status=1; \
 	$(GRADE_MAKE) checks || status=1; \
+	$(SPARE_MAKE) checks || status=1; \
+	$(METAL_MAKE) checks || status=1; \
 	$(MAKE) identity || status=1; \
 	$(MAKE) identity IDENTITY_FINAL=$(BASE_ECO_BUILD)/6_final.odb || status=1; \
 	$(MAKE) identity IDENTITY_BASE=$(FINAL_BUILD)/6_final.odb IDENTITY_FINAL=$(FINAL_ECO_BUILD)/6_final.odb || status=1; \
 	$(MAKE) identity IDENTITY_FINAL=$(GRADE_BUILD)/6_final.odb || status=1; \
+	$(MAKE) identity IDENTITY_FINAL=$(SPARE_BUILD)/6_final.odb || status=1; \
+	$(MAKE) identity IDENTITY_FINAL=$(METAL_BUILD)/6_final.odb || status=1; \
 	exit $$status
 
-.PHONY: signoff_base signoff_final signoff_base_eco signoff_final_eco signoff_1200
+.PHONY: signoff_base signoff_final signoff_base_eco signoff_final_eco signoff_1200 signoff_spare signoff_metal
 signoff_base:
 	$(SIGNOFF) --record --out build/signoff/base
 
@@ -253,3 +306,9 @@ signoff_final_eco:
 
 signoff_1200:
 	$(SIGNOFF) --record --out build/signoff/base_1200
+
+signoff_spare:
+	$(SIGNOFF) --record --out build/signoff/base_spare
+
+signoff_metal:
+	$(SIGNOFF) --record --out build/signoff/base_metal

@@ -305,3 +305,86 @@ on release 1.1), the tables of section 11.2, the SLVT headroom and speed
 the scaled macro powers, the locked limits, the SDC's period variable and
 the rule's syntax. Not reviewed: crosstalk and electromigration, timing at
 TT and FF and in shift mode at 833.33 ps, and the bench at the new period.
+
+6. Review of Release 1.3
+========================
+
+Section 11 of the architecture was reviewed before any work on release 1.3,
+and five findings were accepted and answered there. Section 12 of the plan,
+which derives the spare cells and the metal change from the design as built,
+was then reviewed once more before the spare level was built, against the
+requirements, the architecture, the sign-off command's help and the
+project's flow, scripts and configurations, with placement experiments on
+release 1.0's databases. Each finding below gives the run that covers it.
+
+.. table:: Findings on the architecture's release 1.3
+
+   ====  ========  ===========================================  ===========================================  ========================================
+   ID    Severity  Failing case                                 Fix                                          Covered by
+   ====  ========  ===========================================  ===========================================  ========================================
+   S1    High      A spare flop fails the full-scan rule, the   No spare flop; a later register is a scan    Sign-off and own checks of the spare
+                   scan flush or the clock checks               flop in the base layers                      level (floorplan, scan flush)
+   S2    High      A density sized for 50 gates gives about 28  120 two-input functions within 20 um of the  ``check_spares``, and the dry run of the
+                   functions near the register block, and the   register block; the cheapest form of the     change on the spare level
+                   change needs about 100                       change, mapped as a dry run
+   S3    Medium    The release 1.1 benches expect ``ID``        Bench patch expects 0x484D0101 in both       The metal level's ``bench`` and
+                   0x484D0001, so the metal level fails         testbenches; the ``ID`` case stays in the    ``gatesim``
+                   ``bench`` and ``gatesim``                    ``registers`` run
+   S4    Medium    The stop is not inductive without the        The proof carries ``low_full`` equal to the  ``make check_counter_stop`` and
+                   ``low_full`` invariant, and the unit         low half all ones. The preload moved from    ``make check_metal_unit`` of the metal
+                   testbench counts for neither coverage nor    the ``registers`` run to the unit testbench  level, each with a run on release 1.1
+                   mutants                                      (see below)                                  that must fail
+   S5    Low       Chaining the new levels after release 1.1's  The spare level starts when release 1.1 of   The record of the clean ``make
+                   sign-off takes the rebuild over five hours   the base is routed, in a chain of its own    signoff`` of release 1.3
+   ====  ========  ===========================================  ===========================================  ========================================
+
+The fix of S4 asked for counters preloaded near all ones in the top-level
+bench's ``registers`` run, on the RTL and the netlists. Sign-off fails a
+bench that reaches inside the design (``bench/inside`` in its ``design``
+check, seen once with a preload of ``dut.u_registers``), so the top-level
+bench cannot do it, and no run of the top-level bench reaches a counter at
+all ones. The stop is tested in the unit testbench and proved on the RTL, and
+on the netlists it rests on the equivalence checks. A mutant of the stop
+drawn by sign-off would survive the top-level bench.
+
+.. table:: Findings on plan section 12
+
+   ====  ========  ===========================================  ===========================================  ========================================
+   ID    Severity  Failing case                                 Fix                                          Covered by
+   ====  ========  ===========================================  ===========================================  ========================================
+   R1    High      The spare stage kept one row segment for     Cells are recorded in every segment they     The spare stage's placement check and
+                   each y, but macros split the rows into       overlap, and gaps are clipped to each        sign-off's ``placement``
+                   1,622 segments on 424 y values, so 35 of 76  segment
+                   clusters overlapped cells on release 1.0
+   R2    High      Names such as ``spare_000_nand30`` were      Names carry a separator, as in               ``check_spares`` and the dry run
+                   parsed as kind ``nand``, so every gate       ``spare_000_nand3_0``
+                   spare was an unknown kind and the density
+                   read 0
+   R3    High      The metal stage disconnected pins of         The chosen spare is released from            The metal stage and sign-off's
+                   ``dont_touch`` spares (ODB-0370), and it     ``dont_touch``, rewired and marked again;    ``routing`` and ``lvs``
+                   edited before incremental global routing     routing starts before the first edit
+                   started, so new nets got no guides
+   R4    High      The self-check took address 0xFF for a read  The check takes every inverted address       The dry run's self-check
+                   of ``ID``                                    output high
+   R5    Medium    The density bar and the dry run did not      A spare farther than 20 um from both its     The dry run's record
+                   show that 26 NOR3 lie near the counters,     wanted place and every cell it joins stops
+                   and the dry run reported no timing           the stage; the dry run reports slack on
+                                                                placement estimates
+   R6    Medium    The spare stage had no slack gate, and the   The spare stage fails on negative setup or   Sign-off ``slack`` of both levels and
+                   router may rip up neighbours                 hold at SS or FF; ``nets_rerouted`` of       ``frozen``'s figures in the record
+                                                                ``[frozen]`` is recorded
+   R7    Medium    The unit testbench and the proof of the      Both run as own checks of the metal level,   ``make signoff`` of release 1.3
+                   stop ran in no make target of the release    with their failing runs on release 1.1
+   R8    Low       ``scripts/spares.py`` left the taps out of   Taps are counted; V0 is a base layer         ``check_spares`` and
+                   utilisation, and ``scripts/mask_layers.py``                                               ``check_mask_layers``
+                   took V0 for a metal layer
+   ====  ========  ===========================================  ===========================================  ========================================
+
+What was found correct: the gate logic of the change (the NOR of inverted
+outputs, the NAND3 pair, the active-low gated event, the priority of write
+and reset, and bit 8 joined on a read of address 0), the event loads on
+release 1.0 (each feeds only its own counter, besides a scan input that is
+left alone), the ``placement`` and ``base_layers`` keys with the fill taken
+out and put back on the spare level, the structure check (constant outputs
+are judged at ports only, so the spares need no ``[[allow]]`` entry), and the
+``ID`` bench patch. The time of the rebuild can only be judged from its run.

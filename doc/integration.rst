@@ -490,7 +490,59 @@ The grade's clock trunk and branch nets are routed at twice the minimum
 spacing on the clock layers (plan, section 11.4). The leaf nets to the
 registers, clock gates and macros keep the default rule.
 
-11. Not Checked
+11. Release 1.3
+===============
+
+Release 1.3 keeps the base's outline, pins, macros and grid, which
+``scripts/identity.py`` confirms for both of its levels against release 1.0
+of the base. Its views are built by ``make spare_views`` and ``make
+metal_views`` into ``build/base_spare/views`` and ``build/base_metal/views``,
+with the names of the base's views.
+
+11.1 Spare cells
+----------------
+
+The spare level ``hdlc_mapper_spare`` holds clusters of spare cells in its
+base layers (plan, section 12). Each cluster is one tie-high and one tie-low
+cell with the gates of the table below, all LVT. Their inputs are tied and
+their outputs are open, so they carry no function, and a chip netlist sees
+them as instances named ``spare_NNN_KIND_N``.
+
+.. table:: Spare cells of one cluster
+
+   ==========  =====  ===============================
+   Master      Count  Input tie
+   ==========  =====  ===============================
+   NAND3x1     2      high
+   NOR3x1      2      low
+   NAND2x1     2      high
+   NOR2x1      2      low
+   AOI21x1     1      low
+   OAI21x1     1      high
+   XOR2x1      1      low
+   INVx1       2      low
+   BUFx2       1      low
+   TIEHIx1     1      -
+   TIELOx1     1      -
+   ==========  =====  ===============================
+
+A later metal change takes a spare by disconnecting its inputs from the tie
+net and joining them and its output to the nets of the change, and routes
+only the nets it touches. Every layer from M1 up may change, and the base
+layers stay as they are. ``scripts/spares.py`` lists the free spares by kind
+and the two-input functions within 20 um of each unit's registers on any
+database, and with ``--used`` the spares that a change took.
+
+11.2 Metal level
+----------------
+
+The metal level ``hdlc_mapper_metal`` makes the five counters stop at
+0xFFFFFFFF and reads ``ID`` 0x484D0101, with bits 15 to 8 as the metal
+revision (interface document, section 11). A chip that takes it changes only
+the masks listed in the record of its run, and uses the metal level's timing
+views, since the changed paths inside the register block have new delays.
+
+12. Not Checked
 ===============
 
 The following were not checked with these views:

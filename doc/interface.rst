@@ -895,3 +895,87 @@ started on ``START_THRESHOLD`` and starved by its source still underruns, as
 section 4.3 says. Its first word is held while the store holds nothing else,
 so a packet starved after its first word sends flags until its source resumes,
 and one starved later aborts once.
+
+11. Release 1.3
+===============
+
+Release 1.3 is built from release 1.1 of the base revision and comes as two
+levels. ``hdlc_mapper_spare`` is release 1.1 of the base with spare cells
+added, and its function is that of release 1.1. ``hdlc_mapper_metal`` is a
+metal-only change of the spare level, which makes the five counters stop at
+all ones (section 11.1) and gives ``ID`` a metal revision (section 11.2).
+
+.. table:: Levels of release 1.3
+
+   =====================  ==============================================  ==========
+   Level                  Function                                        ``ID``
+   =====================  ==============================================  ==========
+   ``hdlc_mapper_spare``  Release 1.1 of the base revision                0x484D0001
+   ``hdlc_mapper_metal``  Release 1.1 of the base revision, with the      0x484D0101
+                          counter stop of section 11.1
+   =====================  ==============================================  ==========
+
+The statements changed by the metal level are listed in section 11.3. Every
+other statement of sections 1 to 8 and 10 holds for both levels. The final
+revision has no release 1.3.
+
+11.1 Counter stop
+-----------------
+
+On the metal level, ``PACKETS``, ``ERRORED_PACKETS``, ``DROPPED_WORDS``,
+``UNDERRUNS`` and ``FRAME_ERRORS`` (addresses 0x10 to 0x14) stop at
+0xFFFFFFFF instead of wrapping to zero. An event that finds a counter at
+0xFFFFFFFF leaves it there, so a counter that reads 0xFFFFFFFF has seen at
+least that many events since it was last cleared. A write to a counter's
+address still clears it, whatever the data, and wins over an event in the same
+cycle, at 0xFFFFFFFF as at any other value. A core reset clears every counter,
+as section 6.2 gives.
+
+The value of a counter after each ``clk_core`` cycle follows from the table
+below.
+
+.. table:: Next value of a counter on the metal level
+
+   ==============================================  ==========================
+   Cycle                                           Next value
+   ==============================================  ==========================
+   Core reset, or a write to the counter's         0
+   address
+   Event, with the counter below 0xFFFFFFFF        Counter plus one
+   Event, with the counter at 0xFFFFFFFF           0xFFFFFFFF
+   No event                                        Counter
+   ==============================================  ==========================
+
+11.2 ID
+-------
+
+``ID`` reads 0x484D0101 on the metal level. Bits 15 to 8 hold the metal
+revision, which is 0 on every level without a metal change, and bits 7 to 0
+the revision. The fields of each level of release 1.3 are given in the table
+below.
+
+.. table:: Fields of ``ID``
+
+   ========  ===============  =====================  =====================
+   Bits      Field            ``hdlc_mapper_spare``  ``hdlc_mapper_metal``
+   ========  ===============  =====================  =====================
+   31 to 16  Block            0x484D                 0x484D
+   15 to 8   Metal revision   0x00                   0x01
+   7 to 0    Revision         0x01                   0x01
+   ========  ===============  =====================  =====================
+
+11.3 Changed statements
+-----------------------
+
+The metal level changes the statements of section 6.3 listed below, relative
+to release 1.1 of the base revision.
+
+.. table:: Base statements changed by the metal level
+
+   =======  ==============================================  ==============================================
+   Section  Release 1.1 of the base revision                ``hdlc_mapper_metal``
+   =======  ==============================================  ==============================================
+   6.3      ``ID`` reads 0x484D0001                         ``ID`` reads 0x484D0101
+   6.3      A counter is 32 bits and wraps                  A counter is 32 bits and stops at 0xFFFFFFFF
+                                                            until a write or a core reset clears it
+   =======  ==============================================  ==============================================

@@ -902,3 +902,168 @@ in series on ``write_pointer`` became 8, and 18 on the reset 11).
    Static IR drop            about 2.3%, 3%      2.26%
    Power on the workload     about 95 mW         95.4 mW
    ========================  ==================  ==================
+
+12. Release 1.3: Spare Cells and a Metal-Only Change
+====================================================
+
+12.1 Levels
+-----------
+
+Release 1.1 of the base is the shipping base. Release 1.3 gives it spare
+cells in its base layers, as the level ``hdlc_mapper_spare``, and then makes
+one functional change on that level in wires and vias alone, as the level
+``hdlc_mapper_metal``. Both are timed at 888.88 ps with the base's limits and
+modes. The spare level is signed off before the change is made, and the
+change uses only the spares that it finds there. The final revision and the
+speed grade are not rebuilt.
+
+12.2 Cluster
+------------
+
+A cluster holds the small gates that late changes need, all LVT and all of
+sizes that the flow may use (no ``xp`` or ``x1p`` size). Its inputs are held
+by the cluster's own tie cells, each input of a NAND-like gate high and each
+input of a NOR-like gate low, so that every output rests at a fixed level and
+is left open.
+
+.. table:: Contents of one cluster
+
+   ==========  ===========  =====  ==========================
+   Kind        Master       Count  Two-input functions each
+   ==========  ===========  =====  ==========================
+   nand3       NAND3x1      2      2
+   nor3        NOR3x1       2      2
+   nand2       NAND2x1      2      1
+   nor2        NOR2x1       2      1
+   aoi21       AOI21x1      1      2
+   oai21       OAI21x1      1      2
+   xor2        XOR2x1       1      1
+   inv         INVx1        2      0
+   buf         BUFx2        1      0 (repeater)
+   tie_high    TIEHIx1      1      -
+   tie_low     TIELOx1      1      -
+   ==========  ===========  =====  ==========================
+
+A cluster is 16 cells, 6.10 um of row and 1.648 um2, and gives 17 two-input
+functions. A k-input gate counts as k - 1 functions, and an inverter or a
+buffer as none. There is no spare flip-flop. A plain flop fails the full-scan
+rule and the scan flush, a scan flop off the chains is an unscanned register,
+and a tied clock pin leaves an unclocked one. A later change that needs a
+register adds a scan flop in the base layers.
+
+12.3 Density and area
+---------------------
+
+A change of about 50 two-input functions in any one unit must find them
+within 20 um of that unit's cells, and a change in the register block, whose
+counters and decodes change most often, at least 120. A unit's cells are its
+registers and clock gates, the only cells whose names keep the hierarchy
+after flat synthesis. The density of a unit is the sum of the two-input
+functions of free spares whose centre lies within 20 um of the centre of at
+least one of its cells. ``scripts/spares.py`` measures it for every unit,
+with the area, the utilisation and the halos, and fails on any bar below.
+
+.. table:: Bars of the spare level
+
+   ==================================  ===================
+   Item                                Bar
+   ==================================  ===================
+   Functions near each unit            50 or more
+   Functions near the register block   120 or more
+   Spare area                          1 point (196 um2)
+   Utilisation with the spares         47% or less
+   Spares inside a macro halo          none
+   Spare flip-flops                    none
+   ==================================  ===================
+
+Clusters are sited on a grid of 18 um over the core and on finer grids over
+the units that change most: 7 um over the register block, 11 um over the
+mapper's control and the rate controller, and 13 um over the elastic store's
+control (its fill, pointers and flags). Each finer grid covers the box of the
+middle 90% of the unit's cells. A site in a macro or with no free run nearby
+is dropped. Release 1.1 stands at 45.61%, so about 105 clusters (about 175
+um2, under 0.9 points) keep the level under 46.6%.
+
+12.4 Insertion
+--------------
+
+The spare stage (``flow/spare.py``) works on release 1.1's routed database of
+the base and moves or removes no cell of it:
+
+#. The fill is taken out, and the free runs of each row are found from every
+   other cell, taps included, with one site kept clear beside each cell of
+   release 1.1 for its pin access.
+#. Each cluster takes the free run nearest its site that holds it in one row,
+   or two or four parts in nearby rows, within 8 um. Cells take the row's
+   orientation, so their rails meet the row's.
+#. The tie nets are routed with incremental global routing and the detailed
+   router. Only new nets have no wires, so no other net is routed again unless
+   the router rips up a neighbour to clear a violation.
+#. The fill goes back into the remaining gaps, the supplies are connected, and
+   the database is extracted for timing.
+
+Sign-off sees the spares as cells with open outputs. The spare level keeps
+release 1.1's synthesis as ``files.synth``, since its function is unchanged,
+and its ``[frozen]`` table keeps ports, pins, pin order, outline, placement
+and clock tree against release 1.1. Spares are marked ``dont_touch`` in the
+database, so that no later repair removes or resizes them.
+
+12.5 Metal-only change
+----------------------
+
+The change makes each of the five counters stop at all ones and sets bit 8 of
+``ID``. It is written in its cheapest correct form. A counter is all ones when
+``low_full`` and the 16 bits of the high half are set, and its event is then
+cleared, which needs no change to the counter's own logic:
+
+* The 17 register outputs, which give each bit inverted, go into five NOR3
+  and one NOR2, whose outputs are high when their bits are all ones. Two NAND3
+  join them, an inverter gives the event from its register's output, and an
+  OAI21 gives the gated event, active low.
+* Every load of the event's register output that feeds only this counter's
+  registers takes the gated event instead. A buffer or inverter between them
+  is followed, and a gate that also fed other registers would stop the stage.
+* The read data bit 8 takes an OR with a read of address 0: three NAND3 and a
+  NOR3 decode the address and the read, and an AOI21 and an inverter join it to
+  the old next state.
+
+The change is 57 gates (26 NOR3, 13 NAND3, 5 NOR2, 5 OAI21, 1 AOI21 and 7
+inverters), or 95 two-input functions, all in the register block. The stage
+(``flow/metal.py``) does it in this order:
+
+#. The next state of each of the 166 registers that the change writes is
+   computed for 3,000 random states of the registers it reads, half of them
+   with counters near all ones, with the event and without it.
+#. The gates are wired to new nets, and each is given the place that is the
+   centre of its drivers and loads, found by rounds of averaging.
+#. Gates on the paths with the least setup slack choose first, and each takes
+   the nearest free spare of its kind. A net whose load lies more than 40 um
+   from its driver is split by the nearest spare buffer.
+#. The next states are computed again and must equal the old ones with the
+   event cleared where the counter is all ones, and with bit 8 set on a read
+   of address 0. A disagreement stops the stage.
+#. Only the changed nets are routed again: the new nets, the nets that gained
+   or lost a load, and the tie nets of the spares used. No cell is added,
+   moved, resized or swapped to another Vt, and the fill stays, which the
+   ``base_layers`` key of ``[frozen]`` checks against the spare level.
+
+The same stage runs as a dry run on the spare level before its sign-off, with
+no wiring, to show that the spares suffice. The metal level's ``files.synth``
+is the flow's synthesis of the changed RTL, so that equivalence pairs the
+layout with it. ``scripts/mask_layers.py`` compares the GDS of both levels
+layer by layer and lists the masks that the change costs. A base layer that
+differs fails it.
+
+12.6 Verification of the change
+-------------------------------
+
+The bench of the metal level is release 1.1's bench with the new ``ID`` in
+every run that reads it, and the ``ID`` case stays in the ``registers`` run.
+The counter stop cannot be preloaded in the top-level bench, because sign-off
+fails a bench that reaches inside the design. It is tested in the register
+port's unit testbench, which preloads counters near all ones and writes in
+the same cycle as an event at all ones, and it is proved on the RTL by
+k-induction: no counter leaves all ones except by a write or a reset. The
+proof carries the invariant that ``low_full`` is set exactly when the low half
+is all ones, without which the property is not inductive. On the netlists the
+stop rests on the equivalence checks against the changed RTL.

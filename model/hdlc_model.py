@@ -795,3 +795,57 @@ def fixed_cm_answers(writes, start_rule=False, holds=None):
         sent.append(word)
         store.extend(words)
     return sent, underruns
+
+
+# ============================================================================
+# Counters and ID
+# ============================================================================
+
+COUNTER_ADDRESSES = {
+    "PACKETS":         0x10,
+    "ERRORED_PACKETS": 0x11,
+    "DROPPED_WORDS":   0x12,
+    "UNDERRUNS":       0x13,
+    "FRAME_ERRORS":    0x14,
+}
+COUNTER_ALL_ONES = 0xFFFFFFFF
+
+# ID of each level, metal revision in bits 15 to 8 and revision in bits 7 to 0
+BLOCK_IDS = {
+    "base":  0x484D0001,
+    "final": 0x484D0002,
+    "metal": 0x484D0101,
+}
+
+
+class EventCounters:
+    """The five event counters, one call of cycle() per clk_core cycle.
+
+    A write to a counter's address clears it, whatever the data, and wins
+    over an event in its cycle. A counter wraps at all ones, or on the metal
+    level (stop set) stays there until a write or a core reset.
+    """
+
+    def __init__(self, stop=False):
+        self.stop = stop
+        self.reset_core()
+
+    def reset_core(self):
+        self.values = dict.fromkeys(COUNTER_ADDRESSES, 0)
+
+    def cycle(self, events=(), write=None):
+        for name, address in COUNTER_ADDRESSES.items():
+            if write == address:
+                self.values[name] = 0
+            elif name in events and not (self.stop and self.values[name] == COUNTER_ALL_ONES):
+                self.values[name] = (self.values[name] + 1) & COUNTER_ALL_ONES
+
+    def read(self, address):
+        for name, counter_address in COUNTER_ADDRESSES.items():
+            if address == counter_address:
+                return self.values[name]
+        return 0
+
+
+def block_id(level):
+    return BLOCK_IDS[level]

@@ -59,6 +59,8 @@ styles = {
     "register port": (0x7b3fa0, 0x7b3fa0, 0, 1),
     "clocks and resets": (0xc00000, 0xc00000, 0, 1),
     "scan": (0x707070, 0x707070, 0, 1),
+    "spare": (0xe0119d, 0xe0119d, 0, 1),
+    "spare used": (0x00a0a0, 0x00a0a0, 0, 1),
     # KLayout marks each text origin with a dot in the frame colour, so the
     # frame of the text layer is white and the texts take the text colour
     "text": (0xffffff, 0xffffff, 1, 0),
@@ -117,6 +119,29 @@ for inst in block.getInsts():
     top.shapes(layers["macro"]).insert(box)
     text(layers["text"], f"{macro_label(inst.getName())}\n{inst.getMaster().getName()}",
          box.center().x, box.center().y, 2.0, vertical=True)
+
+# ============================================================================
+# Spare clusters, and the spares that a metal change took
+# ============================================================================
+# Each run of a cluster's cells in one row is drawn 1.6 um high so that it
+# shows at the picture's scale
+spare_runs = {}
+spare_used = set()
+for inst in block.getInsts():
+    found = re.match(r"^spare_(\d+)_(\w+?)_\d+$", inst.getName())
+    if not found:
+        continue
+    box = um_box(inst.getBBox())
+    key = (found.group(1), round(box.bottom, 3))
+    spare_runs[key] = spare_runs[key] + box if key in spare_runs else box
+    if not found.group(2).startswith("tie") and any(iterm.getNet() is not None for iterm in inst.getITerms()
+                                                   if iterm.isOutputSignal()):
+        spare_used.add(found.group(1))
+spare_clusters = {cluster for cluster, row in spare_runs}
+for (cluster, row), box in spare_runs.items():
+    middle = box.center()
+    mark = kdb.DBox(box.left, middle.y - 0.8, box.right, middle.y + 0.8)
+    top.shapes(layers["spare used" if cluster in spare_used else "spare"]).insert(mark)
 
 # ============================================================================
 # M7 bands kept for the chip's buses
@@ -198,6 +223,16 @@ for name, words in (("density 1", "< 20 %"), ("density 2", "20-40 %"), ("density
     text(layers["text"], words, x + 4.0, legend_y, 2.0, halign=0)
     x += 9.0 + 1.6 * len(words)
 text(layers["text"], f"{title}, die {die_width:.3f} x {die_height:.3f} um", 0, legend_y - 5.5, 2.2, halign=0)
+x = 108.0
+spare_legend = []
+if spare_clusters:
+    spare_legend.append(("spare", f"spare clusters ({len(spare_clusters)})"))
+if spare_used:
+    spare_legend.append(("spare used", f"clusters used ({len(spare_used)})"))
+for name, words in spare_legend:
+    top.shapes(layers[name]).insert(kdb.DBox(x, legend_y - 6.7, x + 3.0, legend_y - 4.3))
+    text(layers["text"], words, x + 4.0, legend_y - 5.5, 2.0, halign=0)
+    x += 9.0 + 1.6 * len(words)
 
 # ============================================================================
 # Rendering
