@@ -231,7 +231,20 @@ note(f"ID read data bit 8: setup slack {id_slack:.1f} ps before the change")
 
 # Global routing is started before the first edit, so that it sees which
 # nets change
+# The fill is taken out for routing, as in every routing stage of the flow,
+# since the router cannot reach pins between fill cells' shapes. Filling the
+# same free sites again gives the same fill, which is checked.
+FILL = re.compile(r"^(FILLER|DECAP)")
+
+
+def fill_cells():
+    return sorted((inst.getName(), inst.getMaster().getName(), tuple(inst.getLocation()), str(inst.getOrient()))
+                  for inst in block.getInsts() if FILL.match(inst.getMaster().getName()))
+
+
 if not dry_run:
+    fill_before = fill_cells()
+    run("remove_fillers")
     stage.start_routing()
 
 # ============================================================================
@@ -513,14 +526,42 @@ for name in sorted(touched):
     wire = block.findNet(name).getWire()
     if wire is not None:
         odb.dbWire_destroy(wire)
-note(f"nets routed again: {len(touched)}")
+# Every other signal net but the clocks is routed again in detail on its
+# guides. With only the changed nets routed again, their new access points
+# collided with the old wires on the other pins of the same cells (89
+# violations that rip-up rounds did not clear), since the router does not
+# move a net that has wires.
+others = [net for net in block.getNets()
+          if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND", "CLOCK")
+          and net.getName() not in touched and net.getWire() is not None]
+for net in others:
+    odb.dbWire_destroy(net.getWire())
+note(f"nets routed again: {len(touched)} changed, and {len(others)} other signal nets on their guides")
 for name in sorted(touched):
     note(f"  routed {name}")
 note(f"loads moved: {len(moved)}")
 for entry in moved:
     note("  moved %s/%s from %s to %s" % entry)
 stage.route_changed("9_1_metal")
+run("filler_placement $::env(FILL_CELLS)")
+run("global_connect")
 run("check_placement")
+# Each new fill cell takes the name of the spare level's cell of the same
+# master and place
+old_names = {(master, location, orient): name for name, master, location, orient in fill_before}
+renamed = 0
+for inst in block.getInsts():
+    if FILL.match(inst.getMaster().getName()):
+        key = (inst.getMaster().getName(), tuple(inst.getLocation()), str(inst.getOrient()))
+        if key not in old_names:
+            fail(f"fill cell {inst.getName()} {key} is not in the spare level")
+        if inst.getName() != old_names[key]:
+            inst.rename(old_names[key])
+            renamed += 1
+fill_after = fill_cells()
+if fill_after != fill_before:
+    fail(f"the fill differs from the spare level's in {len(set(fill_before) ^ set(fill_after))} cells")
+note(f"fill: {len(fill_after)} cells, the spare level's in master and place ({renamed} renamed)")
 stage.design.writeDb(output_db)
 stage.extract(f"{build}/9_1_metal.spef")
 

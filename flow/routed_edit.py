@@ -71,6 +71,8 @@ class RoutedEdit:
         touched; that net's wires are then taken out as well and the router
         runs again."""
         for attempt in range(6):
+            if os.path.exists(drc_report):
+                os.remove(drc_report)
             status, text = self.captured(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
             if status == "0":
                 return
@@ -88,12 +90,53 @@ class RoutedEdit:
                     odb.dbWire_destroy(net.getWire())
         self.fail("detailed_route: DRT-1231 after six attempts")
 
-    def route_changed(self, stage):
+    def reroute(self, nets):
+        """Takes the wires of the nets out and marks them for global routing
+        again. The global router takes a net up only when its pins change,
+        so one pin of each is disconnected and connected again."""
+        for net in nets:
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            for iterm in net.getITerms():
+                if not iterm.getInst().isDoNotTouch():
+                    iterm.disconnect()
+                    iterm.connect(net)
+                    break
+
+    def read_drc(self, drc_report):
+        if not os.path.exists(drc_report):
+            self.fail(f"the detailed router wrote no {drc_report}")
+        return open(drc_report).read()
+
+    def find_net(self, name):
+        return self.block.findNet(name) or self.block.findNet(name.replace("\\", ""))
+
+    def route_changed(self, stage, rounds=4):
         """Incremental global routing, started before the edits, ends, and
-        the detailed router routes the nets left without wires."""
+        the detailed router routes the nets left without wires. Where it
+        leaves violations, every signal net that they name is taken out and
+        routed again, globally and in detail, for a few rounds."""
         reports = os.path.dirname(self.report_path)
+        drc_report = f"{reports}/{stage}_drc.rpt"
         self.run(f"global_route -end_incremental -congestion_report_file {reports}/{stage}_congestion.rpt")
-        self.detailed_route(f"{reports}/{stage}_drc.rpt")
+        self.detailed_route(drc_report)
+        for round_index in range(1, rounds + 1):
+            text = self.read_drc(drc_report)
+            count = len(re.findall(r"violation type", text))
+            if count == 0:
+                return
+            names = sorted({name for sources in re.findall(r"srcs:(.*)", text)
+                            for name in re.findall(r"net:(\S+)", sources)})
+            nets = [net for net in map(self.find_net, names) if net is not None and not net.isSpecial()]
+            self.note(f"{count} routing violations; round {round_index} routes {len(nets)} nets again: "
+                      + " ".join(net.getName() for net in nets))
+            self.run("global_route -start_incremental")
+            self.reroute(nets)
+            self.run(f"global_route -end_incremental -congestion_report_file {reports}/{stage}_congestion.rpt")
+            self.detailed_route(drc_report)
+        count = len(re.findall(r"violation type", self.read_drc(drc_report)))
+        if count:
+            self.fail(f"{count} routing violations left after {rounds} rounds, see {drc_report}")
 
     def start_routing(self):
         self.run("set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)")
