@@ -527,9 +527,12 @@ them as instances named ``spare_NNN_KIND_N``.
    ==========  =====  ===============================
 
 A later metal change takes a spare by disconnecting its inputs from the tie
-net and joining them and its output to the nets of the change, and routes
-only the nets it touches. Every layer from M1 up may change, and the base
-layers stay as they are. ``scripts/spares.py`` lists the free spares by kind
+net and joining them and its output to the nets of the change. The base
+layers stay as they are, and every layer from M1 up may change. On this
+block the detailed router had to route every signal net again, the clocks
+aside, to clear the pins that the changed nets share with unchanged ones
+(plan, section 12.5), so a metal change costs every metal and via mask that
+holds signal wires. ``scripts/spares.py`` lists the free spares by kind
 and the two-input functions within 20 um of each unit's registers on any
 database, and with ``--used`` the spares that a change took.
 

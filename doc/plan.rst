@@ -981,8 +981,8 @@ the units that change most: 7 um over the register block, 11 um over the
 mapper's control and the rate controller, and 13 um over the elastic store's
 control (its fill, pointers and flags). Each finer grid covers the box of the
 middle 90% of the unit's cells. A site in a macro or with no free run nearby
-is dropped. Release 1.1 stands at 45.61%, so about 105 clusters (about 175
-um2, under 0.9 points) keep the level under 46.6%.
+is dropped. Release 1.1 stands at 45.61%. The stage placed 103 clusters
+(169.7 um2, 0.87 points), and the level stands at 46.47%.
 
 12.4 Insertion
 --------------
@@ -1042,10 +1042,24 @@ inverters), or 95 two-input functions, all in the register block. The stage
 #. The next states are computed again and must equal the old ones with the
    event cleared where the counter is all ones, and with bit 8 set on a read
    of address 0. A disagreement stops the stage.
-#. Only the changed nets are routed again: the new nets, the nets that gained
-   or lost a load, and the tie nets of the spares used. No cell is added,
-   moved, resized or swapped to another Vt, and the fill stays, which the
-   ``base_layers`` key of ``[frozen]`` checks against the spare level.
+#. The fill is taken out for routing and put back in the same free sites,
+   where it must come out equal to the spare level's in master and place.
+   Global routing gives new guides to the changed nets: the new nets, the
+   nets that gained or lost a load, and the tie nets of the spares used.
+   Every signal net but the clocks is then routed again in detail on its
+   guides. No cell is added, moved, resized or swapped to another Vt, which
+   the ``base_layers`` key of ``[frozen]`` checks against the spare level.
+
+Routing only the changed nets in detail was tried first and left 89
+violations in the register block, all at pins of cells that hold both a
+changed net and an unchanged one. The router gave the changed nets new
+access points that collided with the old wires on the neighbouring pins, and
+it does not move a net that has wires, so rounds that ripped up the nets
+named in the violations, or every net sharing a cell with a changed net,
+left as many or more. With every signal net routed again the access points
+are chosen together. The clock nets keep their wires, so the tree's delays
+stay as signed off. The change therefore costs every metal and via layer
+that holds signal wires, which the record lists.
 
 The same stage runs as a dry run on the spare level before its sign-off, with
 no wiring, to show that the spares suffice. The metal level's ``files.synth``

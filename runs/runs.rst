@@ -62,6 +62,25 @@ same run, with the RTL change of commit 7c749e9 (``eco/fix_rtl.patch``).
    r19    grade               GDS, release        +6.6            0         +3.1       0         0    4,596
    =====  ==================  ==================  ==============  ========  =========  ========  ===  ==========
 
+Release 1.3 is built from release 1.1 of the base of the same build, with
+the RTL change of commit 7997604 (``eco/metal_rtl.patch``) on the metal
+level. Development is the build started from commit 35840e9, and clean the
+``make signoff`` of commit 7997604.
+
+.. table:: Runs of release 1.3
+
+   =====  ========================  ==================  ==============  ========  =========  ========  ===  ==========
+   Run    Level, build              Stage reached       Setup WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+   =====  ========================  ==================  ==============  ========  =========  ========  ===  ==========
+   r20    spare, development        GDS, sign-off       +8.7            0         +3.2       0         0    4,755
+   r20    metal, development (e)    detailed route      -               -         -          0         89   -
+   r20    metal, development        GDS, sign-off       +15.1           0         +3.2       0         0    4,755
+   r20    spare, clean              GDS, sign-off       +8.7            0         +3.2       0         0    4,755
+   =====  ========================  ==================  ==============  ========  =========  ========  ===  ==========
+
+(e) The changed nets alone routed again; 89 violations in every rip-up
+round (record of r20).
+
 (b) SS only. (c) ``signoff run --only timing,layout,logic``. (d) At global
 route after repair, against +15.1 ps with the rule.
 

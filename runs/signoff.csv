@@ -76,3 +76,18 @@ hdlc_mapper_final_eco,setup_slack_ns,0.006341
 hdlc_mapper_final_eco,synth_cells,31977
 hdlc_mapper_final_eco,timed_endpoints,26434
 hdlc_mapper_final_eco,wire_length_um,251681
+hdlc_mapper_metal,bench_ingress_words_per_kcycle,1000
+hdlc_mapper_metal,bench_mapped_latency_cycles,6
+hdlc_mapper_metal,cell_area_um2,4755.34
+hdlc_mapper_metal,core_area_um2,19584.3
+hdlc_mapper_metal,die_area_um2,20836.6
+hdlc_mapper_metal,excepted_endpoints,320
+hdlc_mapper_metal,exceptions,26
+hdlc_mapper_metal,hold_slack_ns,0.00318
+hdlc_mapper_metal,max_delays_ns,15.8889
+hdlc_mapper_metal,period_ns,0.88888
+hdlc_mapper_metal,power_mw,89.4396
+hdlc_mapper_metal,setup_slack_ns,0.015109
+hdlc_mapper_metal,synth_cells,29795
+hdlc_mapper_metal,timed_endpoints,23786
+hdlc_mapper_metal,wire_length_um,220491

@@ -9,7 +9,10 @@ built flat in ASAP7 at 1.125 GHz with nine SRAM macros, in an outline of
 175.392 x 118.800 um that both revisions share. The final revision adds a
 control-frame inserter, built from the base's floorplan database. The speed
 grade `hdlc_mapper_1200` is the base at 1.2 GHz in the same outline, pins,
-macros and grid.
+macros and grid. Release 1.3 gives release 1.1 of the base 103 clusters of
+spare cells in its base layers (`hdlc_mapper_spare`), and makes the five
+counters stop at all ones and `ID` read 0x484D0101 in metal alone on them
+(`hdlc_mapper_metal`).
 
 ![Routed base revision](doc/layout.png)
 
@@ -19,9 +22,30 @@ macros by name, the six reserved M7 bands and the pin edges. The final
 revision's picture, in the same outline, is `doc/layout_final.png` (run r13).
 Release 1.1 adds 37 and 40 cells beside the elastic store and moves none, so
 its layouts are not drawn again. The speed grade's picture is
-`doc/layout_1200.png` (run r17).
+`doc/layout_1200.png` (run r17), and the spare level's, with its clusters
+marked, is `doc/layout_spare.png` (run r20).
 
 ## Status
+
+**Release 1.3** adds two levels built from release 1.1 of the base (plan,
+section 12; interface, section 11). `hdlc_mapper_spare` holds 103 spare
+clusters (1,648 cells, 0.87 points, 46.47%) added in free sites with no
+cell of release 1.1 moved. `hdlc_mapper_metal` maps the counter stop and the
+new `ID` onto 57 of those spares with no cell added, moved or resized and
+the base layers unchanged. Run r20 built both levels in a development build
+and signed them off; the clean `make signoff` of commit 7997604, with the
+metal stage of commit ffe9de7, is recorded in r20 as far as it has run:
+
+| Level | Sign-off, development build (r20) | Clean build (r20) | Own checks, identity (r20) |
+|---|---|---|---|
+| `hdlc_mapper_spare` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (lock not applicable) | pass, identical to base 1.0 |
+| `hdlc_mapper_metal` | SIGNOFF PASS, 29 checks | see below | pass, identical to base 1.0 |
+
+The metal change routes every signal net again, the clocks aside, and so
+costs the masks M1 to M7 and V1 to V6: routing only the changed nets left 89
+violations at pins shared with unchanged nets, which rip-up rounds did not
+clear (record of r20). `signoff run --release` has not yet run on either
+level, so release 1.3 is not yet named by a commit.
 
 **Release 1.2** adds the speed grade `hdlc_mapper_1200`: release 1.1 of
 the base with `clk_core` at 833.33 ps, built again from the base's floorplan
@@ -69,6 +93,19 @@ its release 1.0 database.
 
 Listed misses and weaknesses:
 
+- Release 1.3: the top-level bench cannot preload a counter near all ones,
+  because sign-off fails a bench that reaches inside the design (seen with
+  a preload of `dut.u_registers`). The counter stop is tested by the unit
+  testbench and proved on the RTL, and on the netlists it rests on the
+  equivalence checks; a mutant of the stop would survive the top-level
+  bench.
+- Release 1.3: the metal change was to route only the changed nets; it
+  routes every signal net again, the clocks aside, and so changes every
+  metal and via mask up to M7. `flow/metal.py` repeats the Liberty reader of
+  `flow/eco_fix.py`, a stage input of the signed-off release 1.1.
+- Release 1.3: the clean build's release 1.3 chain was stopped by hand in
+  its dry run and resumed by hand in the same build; its metal level was
+  built from commit ffe9de7 (record of r20).
 - On release 1.1 the seed-2 mutant draw catches 25 of 30 (bar 26) on both
   revisions. Survivors 2 and 12 split a client packet's last word that needs no
   split; on release 1.0 the extended `+test=underrun` kills them, but the start
@@ -104,29 +141,31 @@ of each revision. Release 1.0 is from run r14 (`make signoff` on commit
 8490ded), whose figures equal those of run r13 and of the release 1.0
 databases that run r15 rebuilt. Release 1.1 is from run r15. The speed
 grade is from run r19 (release 1.2), whose figures equal those of r17 and
-r18. Own-check figures are from the same databases.
+r18. The levels of release 1.3 are from the development build of run r20,
+whose spare level gave the same figures in the clean build. Own-check
+figures are from the same databases.
 
-| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) | Grade 1.2 (r19) |
-|---|---|---|---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +9.4 ps | +6.3 ps | 833.33 ps: +6.6 ps |
-| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps | +3.1 ps |
-| `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass |
-| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF | both timed | both timed | both timed | both timed |
-| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 18.9 ps | 11.9 ps |
-| Utilisation | 44% at RTL freeze; final <= 48% | 45.58% routed | 47.995% | 45.61% | 47.969%, 6.03 um2 left | 45.66% (target 47%) |
-| Identity | outline, pins, macros, grid | - | identical to the base | identical to base 1.0 | identical to final 1.0 | identical to base 1.0 |
-| ECO against 1.0 | no cell moved or removed | - | - | 37 cells added, 80 nets rerouted | 40 added, 122 resized, 318 nets rerouted | - (built again) |
-| Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% | 5.8% | 8.1% | 6.0% |
-| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% | 2.11%, 1.91% | 2.11% worst rail | 2.11% worst rail | 2.26% worst rail (scaled macro power) |
-| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on | 1,000 at 1.2 GHz |
-| Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 | 6 |
-| Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule case passes | none, start-rule and control start-rule cases pass | as base 1.1 (same RTL) |
-| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.3 ps, 37.4 ps | 275.2 ps, 38.8 ps | 257.4 ps, 39.4 ps; trunk at twice the spacing |
-| Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,013 cells | 32,844 cells | 30,104 cells |
-| Scan | full scan, 8 chains | flush passes | flush passes | flush passes, new flops on chain 4 | flush passes, new flops on chain 5 | flush passes |
-| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 98.17%, 97.50%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 |
-| DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.4 mW | 90.5 mW | 95.4 mW at 1.2 GHz |
+| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) | Grade 1.2 (r19) | Spare 1.3 (r20) | Metal 1.3 (r20) |
+|---|---|---|---|---|---|---|---|---|
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +9.4 ps | +6.3 ps | 833.33 ps: +6.6 ps | +8.7 ps | +15.1 ps |
+| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps | +3.1 ps | +3.2 ps | +3.2 ps |
+| `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass |
+| Modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF | both timed | both timed | both timed | both timed | both timed | both timed |
+| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 18.9 ps | 11.9 ps | 13.3 ps | 13.2 ps |
+| Utilisation | 44% at RTL freeze; final <= 48% | 45.58% routed | 47.995% | 45.61% | 47.969%, 6.03 um2 left | 45.66% (target 47%) | 46.47% (target 47%) | 46.47% |
+| Identity | outline, pins, macros, grid | - | identical to the base | identical to base 1.0 | identical to final 1.0 | identical to base 1.0 | identical to base 1.0 | identical to base 1.0 |
+| ECO against 1.0 | no cell moved or removed | - | - | 37 cells added, 80 nets rerouted | 40 added, 122 resized, 318 nets rerouted | - (built again) | against 1.1: 1,648 spares added, 0 moved, 301 nets rerouted | against the spare level: 0 cells added or moved, base layers unchanged, 21,685 nets rerouted |
+| Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% | 5.8% | 8.1% | 6.0% | 5.5% | 5.5% |
+| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% | 2.11%, 1.91% | 2.11% worst rail | 2.11% worst rail | 2.26% worst rail (scaled macro power) | 2.11% worst rail | 2.11% worst rail |
+| Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on | 1,000 at 1.2 GHz | 1,000 | 1,000 |
+| Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
+| Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule case passes | none, start-rule and control start-rule cases pass | as base 1.1 (same RTL) | as base 1.1 | as base 1.1 |
+| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.3 ps, 37.4 ps | 275.2 ps, 38.8 ps | 257.4 ps, 39.4 ps; trunk at twice the spacing | 267.4 ps, 37.4 ps | 267.0 ps, 37.2 ps |
+| Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,013 cells | 32,844 cells | 30,104 cells | 31,661 cells with the spares | 31,661 cells |
+| Scan | full scan, 8 chains | flush passes | flush passes | flush passes, new flops on chain 4 | flush passes, new flops on chain 5 | flush passes | flush passes | flush passes |
+| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 98.17%, 97.50%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 97.99%, 97.10%; 28/30, 17/20 | 97.99%, 97.10%; 28/30, 17/20 |
+| DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
+| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.4 mW | 90.5 mW | 95.4 mW at 1.2 GHz | 89.4 mW | 89.4 mW |
 
 ## Use
 
@@ -165,18 +204,32 @@ it, the start rule's with `make -f tests/unit/start_rule.mk start_rule-unit`,
 the model tests with `python3 -m pytest tests/model`, and the proofs of the
 mutant survivors with `make -f tests/proofs/proofs.mk proofs`.
 
+Release 1.3: `make spare` adds the spare clusters to release 1.1 of the base
+in `build/base_spare/`, and `make metal` writes the metal level's sources
+(`eco/apply_metal.sh`), synthesises them and maps the change onto the spare
+level in `build/base_metal/`. `make spare_views` and `make metal_views` write
+their views. `make signoff` starts both levels as a chain of their own as
+soon as release 1.1 of the base is routed: the spare level, a dry run of the
+change on it, its sign-off, the metal level and its sign-off. The counter
+stop's unit testbench runs with `make -f tests/unit/metal.mk metal-unit
+metal-unit-bad` and its proof with `make -f tests/proofs/metal.mk
+counter_stop counter_stop-bad`; both are own checks of the metal level and
+part of `make ci`. `scripts/spares.py DATABASE` measures the spares by kind
+and their density near each unit, and `scripts/mask_layers.py` lists the
+layers in which two GDS files differ.
+
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file (frozen) |
-| `eco/` | RTL and bench patches of the final revision and of release 1.1, and the scripts that apply them |
+| `eco/` | RTL and bench patches of the final revision, of release 1.1 and of the metal level, and the scripts that apply them |
 | `macros/` | Simulation models of the three macros |
 | `tb/`, `tests/` | Top-level testbench, unit testbenches, model tests, cases |
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC of the modes `func` and `shift`, and the speed grade's period |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, view writers |
 | `scripts/` | The project's own checks and report tools |
-| `signoff/` | Sign-off configuration of both revisions, their release 1.1 and the speed grade, locked limits, open items |
+| `signoff/` | Sign-off configuration of both revisions, their release 1.1, the speed grade and both levels of release 1.3, locked limits, open items |
 | `doc/` | Plan, interface, integration notes, design review |
 | `runs/` | Run table and run records |
