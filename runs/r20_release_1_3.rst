@@ -130,6 +130,45 @@ spares changed the base layers. ``[frozen]`` with ``base_layers`` found every
 cell, fill cell and tap of the spare level in its place, and the clock tree,
 ports, pins and outline unchanged.
 
+Clean build
+-----------
+
+In the clean build the spare level and the metal level gave the same
+figures as in the development build, and every earlier level that had been
+signed off gave the figures that ``runs/signoff.csv`` already held.
+
+.. table:: Sign-off of the clean build of run r20
+
+   ==========================  ========================  ==========================
+   Level                       ``make signoff``          ``--release``
+   ==========================  ========================  ==========================
+   ``hdlc_mapper``             SIGNOFF PASS, 27 checks   -
+   ``hdlc_mapper_eco``         SIGNOFF PASS, 28 checks   -
+   ``hdlc_mapper_final``       SIGNOFF PASS, 28 checks   -
+   ``hdlc_mapper_1200``        SIGNOFF PASS, 28 checks   -
+   ``hdlc_mapper_spare``       SIGNOFF PASS, 28 checks   SIGNOFF PASS, 29 checks
+   ``hdlc_mapper_metal``       SIGNOFF PASS, 28 checks   SIGNOFF PASS, 29 checks
+   ==========================  ========================  ==========================
+
+``lock`` is not applicable in a checkout without the locked limits beside
+it, and the base has no ``[frozen]`` table. The release runs
+(``signoff run signoff/hdlc_mapper_spare.toml -j 4 --release``, and the same
+for the metal level) ran from 03:04 to 03:20 on the databases of this build,
+and their ``record`` check found all 17 items equal to the rows that the
+sign-off runs had written. When they landed, the sign-off of the final's
+release 1.1 and the own checks and identity runs of all seven databases had
+not yet finished in this build.
+
+.. code-block:: text
+
+   figures (metal): synth_cells=29795 cell_area_um2=4755.3 wire_length_um=2.2049e+05
+                    power_mw=89.44 setup_slack_ns=0.015109 hold_slack_ns=0.00318
+   frozen (metal):  cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+                    nets_rerouted 21685; base_layers, clock_tree, ports, pins, pin_order,
+                    outline: 0 changes
+   coverage: lines 97.988 % (828 of 845), branches 97.101 % (268 of 276)
+   mutants:  28 of 30 caught, control 17 of 20
+
 Own checks
 ----------
 

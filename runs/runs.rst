@@ -75,7 +75,8 @@ level. Development is the build started from commit 35840e9, and clean the
    r20    spare, development        GDS, sign-off       +8.7            0         +3.2       0         0    4,755
    r20    metal, development (e)    detailed route      -               -         -          0         89   -
    r20    metal, development        GDS, sign-off       +15.1           0         +3.2       0         0    4,755
-   r20    spare, clean              GDS, sign-off       +8.7            0         +3.2       0         0    4,755
+   r20    spare, clean              GDS, release        +8.7            0         +3.2       0         0    4,755
+   r20    metal, clean              GDS, release        +15.1           0         +3.2       0         0    4,755
    =====  ========================  ==================  ==============  ========  =========  ========  ===  ==========
 
 (e) The changed nets alone routed again; 89 violations in every rip-up

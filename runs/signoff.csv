@@ -91,3 +91,18 @@ hdlc_mapper_metal,setup_slack_ns,0.015109
 hdlc_mapper_metal,synth_cells,29795
 hdlc_mapper_metal,timed_endpoints,23786
 hdlc_mapper_metal,wire_length_um,220491
+hdlc_mapper_spare,bench_ingress_words_per_kcycle,1000
+hdlc_mapper_spare,bench_mapped_latency_cycles,6
+hdlc_mapper_spare,cell_area_um2,4755.34
+hdlc_mapper_spare,core_area_um2,19584.3
+hdlc_mapper_spare,die_area_um2,20836.6
+hdlc_mapper_spare,excepted_endpoints,320
+hdlc_mapper_spare,exceptions,26
+hdlc_mapper_spare,hold_slack_ns,0.003194
+hdlc_mapper_spare,max_delays_ns,15.8889
+hdlc_mapper_spare,period_ns,0.88888
+hdlc_mapper_spare,power_mw,89.4475
+hdlc_mapper_spare,setup_slack_ns,0.00875
+hdlc_mapper_spare,synth_cells,29432
+hdlc_mapper_spare,timed_endpoints,23786
+hdlc_mapper_spare,wire_length_um,219859

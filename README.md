@@ -32,20 +32,31 @@ section 12; interface, section 11). `hdlc_mapper_spare` holds 103 spare
 clusters (1,648 cells, 0.87 points, 46.47%) added in free sites with no
 cell of release 1.1 moved. `hdlc_mapper_metal` maps the counter stop and the
 new `ID` onto 57 of those spares with no cell added, moved or resized and
-the base layers unchanged. Run r20 built both levels in a development build
-and signed them off; the clean `make signoff` of commit 7997604, with the
-metal stage of commit ffe9de7, is recorded in r20 as far as it has run:
+the base layers unchanged. Run r20 is `make signoff THREADS=8` in a clean
+checkout of commit 7997604, whose release 1.3 chain was resumed by hand in
+the same build, with the metal stage of commit ffe9de7 (record of r20):
 
-| Level | Sign-off, development build (r20) | Clean build (r20) | Own checks, identity (r20) |
+| Level | `make signoff` (r20) | `signoff run --release` (r20) | Own checks, identity |
 |---|---|---|---|
-| `hdlc_mapper_spare` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (lock not applicable) | pass, identical to base 1.0 |
-| `hdlc_mapper_metal` | SIGNOFF PASS, 29 checks | see below | pass, identical to base 1.0 |
+| `hdlc_mapper` (base, release 1.0) | SIGNOFF PASS, 27 checks | - | not yet run in r20 (r19: pass) |
+| `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 28 checks | - | not yet run in r20 (r19: pass) |
+| `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 28 checks | - | not yet run in r20 (r19: pass) |
+| `hdlc_mapper_final_eco` (release 1.1) | running at this commit | - | not yet run in r20 (r19: pass) |
+| `hdlc_mapper_1200` (speed grade) | SIGNOFF PASS, 28 checks | - (r19) | not yet run in r20 (r19: pass) |
+| `hdlc_mapper_spare` (release 1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | pass, identical to base 1.0 (development build) |
+| `hdlc_mapper_metal` (release 1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | pass, identical to base 1.0 (development build) |
+
+The clean checkout has no locked limits beside it, so `lock` is not
+applicable there; it passes in the working tree. Every figure of the earlier
+levels in `runs/signoff.csv` came out unchanged. Release 1.3 is the commit
+that records these release runs (the one after ffe9de7 that adds them to
+r20); the rest of the clean run, the sign-off of the final's release 1.1 and
+the own checks of all seven databases, was still running when it landed.
 
 The metal change routes every signal net again, the clocks aside, and so
 costs the masks M1 to M7 and V1 to V6: routing only the changed nets left 89
 violations at pins shared with unchanged nets, which rip-up rounds did not
-clear (record of r20). `signoff run --release` has not yet run on either
-level, so release 1.3 is not yet named by a commit.
+clear (record of r20).
 
 **Release 1.2** adds the speed grade `hdlc_mapper_1200`: release 1.1 of
 the base with `clk_core` at 833.33 ps, built again from the base's floorplan
