@@ -48,10 +48,11 @@ the same build, with the metal stage of commit ffe9de7 (record of r20):
 
 The clean checkout has no locked limits beside it, so `lock` is not
 applicable there; it passes in the working tree. Every figure of the earlier
-levels in `runs/signoff.csv` came out unchanged. Release 1.3 is the commit
-that records these release runs (the one after ffe9de7 that adds them to
-r20); the rest of the clean run, the sign-off of the final's release 1.1 and
-the own checks of all seven databases, was still running when it landed.
+levels in `runs/signoff.csv` came out unchanged. Release 1.3 is commit
+87527fc, which records these release runs in r20. The rest of the clean
+run, the sign-off of the final's release 1.1 and the own checks of all
+seven databases, was still running when it landed, so the clean rebuild's
+time is not yet known either.
 
 The metal change routes every signal net again, the clocks aside, and so
 costs the masks M1 to M7 and V1 to V6: routing only the changed nets left 89
