@@ -497,7 +497,18 @@ Release 1.3 keeps the base's outline, pins, macros and grid, which
 ``scripts/identity.py`` confirms for both of its levels against release 1.0
 of the base. Its views are built by ``make spare_views`` and ``make
 metal_views`` into ``build/base_spare/views`` and ``build/base_metal/views``,
-with the names of the base's views.
+with the names of the base's views. The spares and the change move the
+register arrivals by no more than 0.2 ps, as the table gives.
+
+.. table:: Register arrivals of release 1.3, from the pin (run r20)
+
+   ==============================  ======================  ======================  ======================
+   Figure                          Base, release 1.1       ``hdlc_mapper_spare``   ``hdlc_mapper_metal``
+   ==============================  ======================  ======================  ======================
+   ``clk_core``, mean              SS 221.3 ps, FF 148.4   SS 221.3 ps, FF 148.5   SS 221.2 ps, FF 148.4
+   ``clk_cfg``, mean               SS 76.4 ps, FF 47.8     SS 76.4 ps, FF 47.8     SS 76.6 ps, FF 47.9
+   Abstract check                  pass                    pass                    pass
+   ==============================  ======================  ======================  ======================
 
 11.1 Spare cells
 ----------------

@@ -181,6 +181,14 @@ and ``check_counter_stop`` (proof by k-induction; a counterexample on
 release 1.1) pass. ``scripts/identity.py`` finds the outline, pins, macros
 and grid of both levels identical to release 1.0 of the base.
 
+Views
+-----
+
+``make spare_views`` and ``make metal_views`` wrote both levels' views from
+the development build's databases (abstract check pass on both;
+``clk_core`` mean register arrival SS 221.3 and 221.2 ps, FF 148.5 and 148.4
+ps; ``clk_cfg`` SS 76.4 and 76.6 ps, FF 47.8 and 47.9 ps).
+
 Not checked or open
 -------------------
 
