@@ -916,7 +916,8 @@ all ones (section 11.1) and gives ``ID`` a metal revision (section 11.2).
    =====================  ==============================================  ==========
 
 The statements changed by the metal level are listed in section 11.3. Every
-other statement of sections 1 to 8 and 10 holds for both levels. The final
+other statement of sections 1 to 8 and 10 holds for both levels, but
+the ``ID`` of release 1.1 holds for the spare level alone. The final
 revision has no release 1.3.
 
 11.1 Counter stop
