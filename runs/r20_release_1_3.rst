@@ -145,6 +145,7 @@ signed off gave the figures that ``runs/signoff.csv`` already held.
    ``hdlc_mapper``             SIGNOFF PASS, 27 checks   -
    ``hdlc_mapper_eco``         SIGNOFF PASS, 28 checks   -
    ``hdlc_mapper_final``       SIGNOFF PASS, 28 checks   -
+   ``hdlc_mapper_final_eco``   SIGNOFF PASS, 28 checks   -
    ``hdlc_mapper_1200``        SIGNOFF PASS, 28 checks   -
    ``hdlc_mapper_spare``       SIGNOFF PASS, 28 checks   SIGNOFF PASS, 29 checks
    ``hdlc_mapper_metal``       SIGNOFF PASS, 28 checks   SIGNOFF PASS, 29 checks
@@ -155,9 +156,19 @@ it, and the base has no ``[frozen]`` table. The release runs
 (``signoff run signoff/hdlc_mapper_spare.toml -j 4 --release``, and the same
 for the metal level) ran from 03:04 to 03:20 on the databases of this build,
 and their ``record`` check found all 17 items equal to the rows that the
-sign-off runs had written. When they landed, the sign-off of the final's
-release 1.1 and the own checks and identity runs of all seven databases had
-not yet finished in this build.
+sign-off runs had written. The sign-off of the final's release 1.1 then passed as well (28 checks),
+and the own checks of all seven databases and the six identity runs passed.
+``make signoff`` exited 2 at 04:27, 4 h 12 min after it started, for the one
+failure of the stopped dry run, which had been run again by hand and
+passed. That time includes the 36 minutes during which the release 1.3
+chain stood stopped and the hour until the metal stage's fix, so it is no
+measure of the five-hour budget.
+
+Because commit ffe9de7 changed ``flow/routed_edit.py``, a stage input of the
+spare stage too, the own checks rebuilt the spare level and then the metal
+level from their new inputs, after both had been signed off. The rebuilt
+DEF and netlist of each level are byte for byte those of the databases that
+were signed off and released.
 
 .. code-block:: text
 
@@ -172,7 +183,8 @@ not yet finished in this build.
 Own checks
 ----------
 
-On both levels of the development build the own checks pass: clock tree
+On both levels, in the development build and in the clean build, the own
+checks pass: clock tree
 267.4 and 267.0 ps of insertion with 37.4 and 37.2 ps of skew (300, 40),
 SLVT 5.5% of cells, scan flush of 5,510 flops on 8 chains, four-state run,
 floorplan 13 of 13, and ``check_spares`` on the spare level. On the metal
@@ -200,4 +212,7 @@ Not checked or open
   equivalence checks. A mutant of the stop would survive the top-level bench.
 * ``flow/metal.py`` repeats the Liberty reader of ``flow/eco_fix.py``, which
   is a stage input of the signed-off release 1.1 and was left as it is.
+* The clean rebuild was stopped and resumed by hand, so its time (4 h 12
+  min) does not show that an uninterrupted ``make signoff`` stays within
+  five hours.
 * Crosstalk and electromigration were not analysed.

@@ -36,23 +36,24 @@ the base layers unchanged. Run r20 is `make signoff THREADS=8` in a clean
 checkout of commit 7997604, whose release 1.3 chain was resumed by hand in
 the same build, with the metal stage of commit ffe9de7 (record of r20):
 
-| Level | `make signoff` (r20) | `signoff run --release` (r20) | Own checks, identity |
+| Level | `make signoff` (r20) | `signoff run --release` (r20) | Own checks, identity (r20) |
 |---|---|---|---|
-| `hdlc_mapper` (base, release 1.0) | SIGNOFF PASS, 27 checks | - | not yet run in r20 (r19: pass) |
-| `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 28 checks | - | not yet run in r20 (r19: pass) |
-| `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 28 checks | - | not yet run in r20 (r19: pass) |
-| `hdlc_mapper_final_eco` (release 1.1) | running at this commit | - | not yet run in r20 (r19: pass) |
-| `hdlc_mapper_1200` (speed grade) | SIGNOFF PASS, 28 checks | - (r19) | not yet run in r20 (r19: pass) |
-| `hdlc_mapper_spare` (release 1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | pass, identical to base 1.0 (development build) |
-| `hdlc_mapper_metal` (release 1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | pass, identical to base 1.0 (development build) |
+| `hdlc_mapper` (base, release 1.0) | SIGNOFF PASS, 27 checks | - (r14) | pass |
+| `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 28 checks | - (r14) | pass, identical to the base |
+| `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 28 checks | - (r15) | pass, identical to base 1.0 |
+| `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 28 checks | - (r15) | pass, identical to final 1.0 |
+| `hdlc_mapper_1200` (speed grade) | SIGNOFF PASS, 28 checks | - (r19) | pass, identical to base 1.0 |
+| `hdlc_mapper_spare` (release 1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | pass, identical to base 1.0 |
+| `hdlc_mapper_metal` (release 1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | pass, identical to base 1.0 |
 
 The clean checkout has no locked limits beside it, so `lock` is not
 applicable there; it passes in the working tree. Every figure of the earlier
 levels in `runs/signoff.csv` came out unchanged. Release 1.3 is commit
-87527fc, which records these release runs in r20. The rest of the clean
-run, the sign-off of the final's release 1.1 and the own checks of all
-seven databases, was still running when it landed, so the clean rebuild's
-time is not yet known either.
+87527fc, which records the release runs in r20. The run ended at 04:27 (4 h
+12 min) with every sign-off, own check and identity run passed, and exited 2
+only for the stopped dry run, which had passed when run again by hand. That
+time includes the stop, so the five-hour budget of an uninterrupted rebuild
+is not yet shown.
 
 The metal change routes every signal net again, the clocks aside, and so
 costs the masks M1 to M7 and V1 to V6: routing only the changed nets left 89
@@ -153,8 +154,8 @@ of each revision. Release 1.0 is from run r14 (`make signoff` on commit
 8490ded), whose figures equal those of run r13 and of the release 1.0
 databases that run r15 rebuilt. Release 1.1 is from run r15. The speed
 grade is from run r19 (release 1.2), whose figures equal those of r17 and
-r18. The levels of release 1.3 are from the development build of run r20,
-whose spare level gave the same figures in the clean build. Own-check
+r18. The levels of release 1.3 are from run r20, whose development and clean
+builds gave the same figures. Own-check
 figures are from the same databases.
 
 | Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) | Grade 1.2 (r19) | Spare 1.3 (r20) | Metal 1.3 (r20) |
