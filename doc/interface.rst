@@ -807,15 +807,20 @@ included.
 ---------------
 
 A word that starts a frame is not taken from the elastic store while it is the
-only word in the store and does not end in a flag. A data position that finds
-the store so is answered as one that finds it empty (section 5.4). The word is
-taken at the first data position that finds a second word behind it, which
-may be the frame's end completed with flags. A word that ends in a flag is
-never held.
+only word in the store and holds no flag. A data position that finds the store
+so is answered as one that finds it empty (section 5.4). The word is taken at
+the first data position that finds a second word behind it, which may be the
+frame's end completed with flags. A word that holds 0x7E in any byte is never
+held.
 
 A word starts a frame when the word taken before it ends in 0x7E, or when no
 word has been taken since the core reset. Since a stuffed 0x7E is always a flag
-(section 4.1), such a word follows a closing flag, or idle flags.
+(section 4.1), such a word follows a closing flag, or idle flags, and its byte
+0 is the first byte of the frame. A flag in any byte of the word is therefore
+that frame's closing flag, and the frame is complete in the word. The bytes
+after the flag, if any, start the next frame, which is taken without depth.
+The store can come down to such a word only while the next packet's source
+leaves a gap, so that packet is starved and can abort (section 4.3).
 
 The depth of two words follows from the stuffer's least output. In a frame
 whose source keeps up, every cycle from the frame's first word to its last
@@ -857,6 +862,9 @@ sections 1 to 9.
                                  each data position that finds it held: at most two for a frame
                                  of two words or more, since the frame's second word or its end
                                  is written within two cycles of its first
+   A frame's end written ahead   Sent within the store's drain time, since a word that holds a
+   of a starved packet           flag is never held. The packet behind it aborts once if its
+                                 source stays quiet after its first bytes (section 4.3)
    Section 4.2                   Flags also complete a partial word while the store holds fewer
                                  than 4 words (section 10.2)
    Section 6.3,                  A value of 0 to 3 acts as 4. Reads return the value written
@@ -864,9 +872,10 @@ sections 1 to 9.
    Section 7, a data position    The fill of section 5.4 is sent, and the word written is sent
    that finds the store empty    at the next data position unless the start rule holds it
    while a word is written
-   Section 9.9, second           Removed. At a fixed Cm, with the framer requesting in every
-   paragraph, and the third      cycle, a frame whose source keeps up does not underrun,
-   row of section 9.8            whatever its contents
+   Section 9.9, second           Removed. At any Cm and request pattern, a frame does not
+   paragraph, and the third      underrun unless it was started before its last word was
+   row of section 9.8            stored (on ``START_THRESHOLD`` or a full ingress store) and
+                                 its source then left a gap, whatever its contents
    ``UNDERRUNS``                 Not counted for a held word, since the byte sent before it is
                                  a flag
    Fill F for Cm (section 5.6)   Unchanged: a held word is in the store and counted, so F at

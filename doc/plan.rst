@@ -615,16 +615,19 @@ cells of their own.
 
 Release 1.1 adds the start rule and the floor of 4 on the low watermark, as
 the interface document gives them (section 10), to ``u_elastic_store`` of both
-revisions. The rule needs three registers and a few gates:
+revisions. The rule needs four registers and their gates:
 
 * ``newest_ends`` and ``second_ends`` tell whether the newest and the next
   newest word counted in the fill end in 0x7E. They take byte 15 of the words
   written, compared with 0x7E, with the edge that adds the words to the fill.
+* ``newest_flag`` tells whether the newest word holds 0x7E in any byte. It
+  takes all 16 bytes of the words written, compared with 0x7E, with the same
+  edge. A word alone in the fill is the newest.
 * ``after_flag`` tells whether the last word taken ended in 0x7E. A take from
   a fill of 1 copies ``newest_ends``, a take from 2 copies ``second_ends``, and
   any other take clears it. A take from 3 or more leaves 2 or more words, so
   the store never comes down to one word without a take from 1 or 2 first.
-* The hold is ``after_flag`` with a fill of 1 and ``newest_ends`` clear, and it
+* The hold is ``after_flag`` with a fill of 1 and ``newest_flag`` clear, and it
   is joined to the empty flag that the mapper and the read pointer see.
 
 The hold adds one gate to the path from the fill registers through the empty
@@ -641,7 +644,7 @@ each revision is an ECO on its release 1.0 routed database
 #. The empty flag of release 1.0 is found as the first net whose function of
    the nine fill registers alone is fill = 0 (or its inverse), and its loads
    move to a new net that joins the hold.
-#. The three registers and their logic are added from the kit's cells, with
+#. The four registers and their logic are added from the kit's cells, with
    the register names of the RTL, and checked against the rule's equations on
    4,000 random states before anything is placed.
 #. The new registers join the scan chain after ``es_fill[0]``, on its clock

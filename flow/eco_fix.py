@@ -179,11 +179,17 @@ fill_flops = [register(rf"u_elastic_store\.es_fill\[{bit}\]\$\w+") for bit in ra
 fill_low = [flop.findITerm("QN").getNet() for flop in fill_flops]
 count_low = [register(rf"u_stuffer\.u_accumulator\.es_write_count\[{bit}\]\$\w+").findITerm("QN").getNet()
              for bit in range(2)]
+word_pattern = re.compile(r"u_stuffer\.u_accumulator\.es_word([01])\[(\d+)\]\$\w+")
 word_low = {}
-for word in range(2):
-    for bit in range(120, 128):
-        flop = register(rf"u_stuffer\.u_accumulator\.es_word{word}\[{bit}\]\$\w+")
-        word_low[(word, bit)] = flop.findITerm("QN").getNet()
+for inst in block.getInsts():
+    match = word_pattern.fullmatch(inst.getName().replace("\\", ""))
+    if match and re.match(r"^(SDF|DFF)", inst.getMaster().getName()):
+        key = (int(match.group(1)), int(match.group(2)))
+        if key in word_low:
+            fail(f"two registers es_word{key[0]}[{key[1]}]")
+        word_low[key] = inst.findITerm("QN").getNet()
+if len(word_low) != 256:
+    fail(f"{len(word_low)} registers es_word0 and es_word1, not 256")
 data_low = register(r"u_mapper\.data_2\$\w+").findITerm("QN").getNet()
 reset_root = register(r"u_core_reset_sync\.reset\$\w+").findITerm("QN").getNet()
 
@@ -298,6 +304,7 @@ prefix = "eco_start"
 # Register outputs; each flop gives its value inverted
 newest_low = new_net("u_elastic_store.newest_ends_low")
 second_low = new_net("u_elastic_store.second_ends_low")
+flag_low = new_net("u_elastic_store.newest_flag_low")
 after_low = new_net("u_elastic_store.after_flag_low")
 
 # Fill is 0, 1 or 2
@@ -310,9 +317,9 @@ upper = cell("AND4x1_ASAP7_75t_L", f"{prefix}_upper",
 fill_one = cell("AND3x1_ASAP7_75t_L", f"{prefix}_fill_one", {"A": upper, "B": fill_bit0, "C": fill_low[1]})
 fill_two = cell("AND3x1_ASAP7_75t_L", f"{prefix}_fill_two", {"A": upper, "B": fill_low[0], "C": fill_bit1})
 
-# Hold: after a flag, one word in the store, and that word open
+# Hold: after a flag, one word in the store, and no flag in that word
 after_flag = cell("INVx1_ASAP7_75t_L", f"{prefix}_after", {"A": after_low})
-hold = cell("AND3x1_ASAP7_75t_L", f"{prefix}_hold", {"A": fill_one, "B": after_flag, "C": newest_low})
+hold = cell("AND3x1_ASAP7_75t_L", f"{prefix}_hold", {"A": fill_one, "B": after_flag, "C": flag_low})
 
 # Registers whose next state reads the take, and the mapper's empty flag
 TAKE_READERS = re.compile(r"^u_elastic_store\.(read_pointer|read_bank_enable|es_fill|es_free_words)\[")
@@ -441,6 +448,29 @@ for word in range(2):
     ends.append(cell("AND3x1_ASAP7_75t_L", f"{prefix}_word{word}_ends",
                      {"A": word_low[(word, 127)], "B": word_low[(word, 120)], "C": high}))
 
+# A word holds 0x7E in some byte: bytes 0 to 14 compared here, byte 15 above
+flags = []
+for word in range(2):
+    others = []
+    for byte in range(15):
+        low = [word_low[(word, 8 * byte + bit)] for bit in range(8)]
+        high_a = cell("NOR3xp33_ASAP7_75t_L", f"{prefix}_word{word}_byte{byte}_high_a",
+                      {"A": low[6], "B": low[5], "C": low[4]})
+        high_b = cell("NOR3xp33_ASAP7_75t_L", f"{prefix}_word{word}_byte{byte}_high_b",
+                      {"A": low[3], "B": low[2], "C": low[1]})
+        others.append(cell("NAND4xp25_ASAP7_75t_L", f"{prefix}_word{word}_byte{byte}_other",
+                           {"A": low[7], "B": low[0], "C": high_a, "D": high_b}))
+    groups = []
+    for group in range(3):
+        groups.append(cell("AND4x1_ASAP7_75t_L", f"{prefix}_word{word}_group{group}",
+                           {"A": others[4 * group], "B": others[4 * group + 1],
+                            "C": others[4 * group + 2], "D": others[4 * group + 3]}))
+    groups.append(cell("AND3x1_ASAP7_75t_L", f"{prefix}_word{word}_group3",
+                       {"A": others[12], "B": others[13], "C": others[14]}))
+    early = cell("NAND4xp25_ASAP7_75t_L", f"{prefix}_word{word}_early_flag",
+                 {"A": groups[0], "B": groups[1], "C": groups[2], "D": groups[3]})
+    flags.append(cell("OR2x2_ASAP7_75t_L", f"{prefix}_word{word}_flag", {"A": early, "B": ends[word]}))
+
 # Ends bits of the two newest words
 # A count of 3 never occurs; it takes the priority of the RTL, as two words
 count_bit0 = cell("INVx1_ASAP7_75t_L", f"{prefix}_count0", {"A": count_low[0]})
@@ -455,6 +485,10 @@ second_next = cell("AO222x2_ASAP7_75t_L", f"{prefix}_second_next",
                    {"A1": count_two, "A2": ends[0], "B1": count_one, "B2": newest, "C1": count_none, "C2": second})
 newest_d = cell("AND2x2_ASAP7_75t_L", f"{prefix}_newest_d", {"A": newest_next, "B": reset_low})
 second_d = cell("AND2x2_ASAP7_75t_L", f"{prefix}_second_d", {"A": second_next, "B": reset_low})
+newest_flag = cell("INVx1_ASAP7_75t_L", f"{prefix}_newest_flag", {"A": flag_low})
+flag_next = cell("AO222x2_ASAP7_75t_L", f"{prefix}_flag_next",
+                 {"A1": count_two, "A2": flags[1], "B1": count_one, "B2": flags[0], "C1": count_none, "C2": newest_flag})
+flag_d = cell("AND2x2_ASAP7_75t_L", f"{prefix}_flag_d", {"A": flag_next, "B": reset_low})
 
 # After-flag: set by reset, updated on each take
 taken_word_ends = cell("AO22x1_ASAP7_75t_L", f"{prefix}_taken_ends",
@@ -488,7 +522,7 @@ clock_net = neighbour.findITerm("CLK").getNet()
 enable_net = neighbour.findITerm("SE").getNet()
 registers = []
 for name, data, output in (("newest_ends", newest_d, newest_low), ("second_ends", second_d, second_low),
-                           ("after_flag", after_d, after_low)):
+                           ("newest_flag", flag_d, flag_low), ("after_flag", after_d, after_low)):
     flop = gate(FLOP, synthesised_name(name),
                 {"CLK": clock_net, "D": data, "SE": enable_net, "QN": output})
     registers.append(flop)
@@ -499,33 +533,60 @@ for name, data, output in (("newest_ends", newest_d, newest_low), ("second_ends"
 # The nets that the new cells read are set at random, and every new net is
 # compared with the rule's equation, so that a wrong pin or polarity stops the
 # stage before any placement.
+# A word has no flag, a flag in one byte, or random bytes near 0x7E
+def random_word(generator):
+    near = [0x7D, 0x3E, 0xFE, 0x7F, 0x5E, 0x7C, 0x6E, 0xFF, 0x00]
+    bytes_of_word = [generator.choice(near + [generator.randrange(256)]) for _ in range(16)]
+    bytes_of_word = [0x7D if value == 0x7E else value for value in bytes_of_word]
+    mode = generator.randrange(4)
+    if mode == 1:
+        bytes_of_word[generator.randrange(16)] = 0x7E
+    elif mode == 2:
+        bytes_of_word[15] = 0x7E
+    elif mode == 3:
+        bytes_of_word = [generator.choice([0x7E] + near) for _ in range(16)]
+    return sum(value << (8 * index) for index, value in enumerate(bytes_of_word))
+
+
+def word_leaves(words):
+    return {word_low[(word, bit)].getName(): not (words[word] >> bit) & 1 for word in range(2) for bit in range(128)}
+
+
+def word_bytes(value):
+    return [(value >> (8 * index)) & 0xFF for index in range(16)]
+
+
 generator = random.Random(1)
 for trial in range(4000):
     fill = generator.choice([0, 1, 2, 3, generator.randrange(512)])
     count = generator.choice([0, 1, 2, 3])
-    byte = [generator.choice([0x7E, 0x7D, 0x3E, 0xFE, 0x7F, generator.randrange(256)]) for _ in range(2)]
+    words = [random_word(generator) for _ in range(2)]
     low_before = generator.random() < 0.5
     state = {"newest": generator.random() < 0.5, "second": generator.random() < 0.5,
-             "after": generator.random() < 0.5, "data": generator.random() < 0.5,
-             "reset": generator.random() < 0.1}
+             "flag": generator.random() < 0.5, "after": generator.random() < 0.5,
+             "data": generator.random() < 0.5, "reset": generator.random() < 0.1}
     leaves = {name: not (fill >> bit) & 1 for bit, name in enumerate(fill_names)}
     leaves.update({count_low[bit].getName(): not (count >> bit) & 1 for bit in range(2)})
-    leaves.update({word_low[(word, bit)].getName(): not (byte[word] >> (bit - 120)) & 1
-                   for word in range(2) for bit in range(120, 128)})
+    leaves.update(word_leaves(words))
     leaves.update({newest_low.getName(): not state["newest"], second_low.getName(): not state["second"],
-                   after_low.getName(): not state["after"], data_low.getName(): not state["data"],
-                   reset_root.getName(): not state["reset"], low_data.getName(): low_before})
+                   flag_low.getName(): not state["flag"], after_low.getName(): not state["after"],
+                   data_low.getName(): not state["data"], reset_root.getName(): not state["reset"],
+                   low_data.getName(): low_before})
     memo = {}
-    held = state["after"] and fill == 1 and not state["newest"]
+    held = state["after"] and fill == 1 and not state["flag"]
     empty = fill == 0 or held
     taken_expected = state["data"] and not empty
-    word_ends = [byte[0] == 0x7E, byte[1] == 0x7E]
+    word_ends = [word_bytes(word)[15] == 0x7E for word in words]
+    word_flags = [0x7E in word_bytes(word) for word in words]
     if count & 2:
         newest_expected, second_expected = word_ends[1], word_ends[0]
+        flag_expected = word_flags[1]
     elif count == 1:
         newest_expected, second_expected = word_ends[0], state["newest"]
+        flag_expected = word_flags[0]
     else:
         newest_expected, second_expected = state["newest"], state["second"]
+        flag_expected = state["flag"]
     if taken_expected:
         after_expected = (fill == 1 and state["newest"]) or (fill == 2 and state["second"])
     else:
@@ -535,6 +596,7 @@ for trial in range(4000):
         taken.getName(): taken_expected,
         newest_d.getName(): newest_expected and not state["reset"],
         second_d.getName(): second_expected and not state["reset"],
+        flag_d.getName(): flag_expected and not state["reset"],
         after_d.getName(): after_expected or state["reset"],
         below_four.getName(): low_before or fill < 4,
     }
@@ -542,7 +604,8 @@ for trial in range(4000):
         expected[net.getName()] = empty if kind == "empty" else not empty
     for name, value in expected.items():
         if net_value(block.findNet(name), leaves, memo) != value:
-            fail(f"net {name} disagrees with the rule for fill {fill}, count {count}, bytes {byte}, {state}")
+            fail(f"net {name} disagrees with the rule for fill {fill}, count {count}, "
+                 f"words {words[0]:032x} {words[1]:032x}, {state}")
 note(f"self-check: {len(created_insts)} new cells agree with the rule in 4000 random states")
 
 note(f"moved loads: {len(moved_loads)}")
@@ -583,23 +646,22 @@ for trial in range(3000):
     free = choose.choice([256 - fill, choose.randrange(512)]) % 512
     pointer = choose.randrange(256)
     watermark = choose.choice([0, 1, 2, 3, 4, 5, 32, choose.randrange(512)])
-    state = {name: choose.random() < 0.5 for name in ("newest", "second", "after", "data", "bank0", "bank1")}
+    state = {name: choose.random() < 0.5 for name in ("newest", "second", "flag", "after", "data", "bank0", "bank1")}
     state["reset"] = choose.random() < 0.1
-    bytes_written = [choose.choice([0x7E, choose.randrange(256)]) for _ in range(2)]
+    words = [random_word(choose) for _ in range(2)]
     leaves = {}
     set_bits(leaves, fill_flops, fill)
     set_bits(leaves, free_flops, free)
     set_bits(leaves, pointer_flops, pointer)
     set_bits(leaves, watermark_flops, watermark)
     leaves.update({count_low[bit].getName(): not (count >> bit) & 1 for bit in range(2)})
-    leaves.update({word_low[(word, bit)].getName(): not (bytes_written[word] >> (bit - 120)) & 1
-                   for word in range(2) for bit in range(120, 128)})
+    leaves.update(word_leaves(words))
     leaves.update({newest_low.getName(): not state["newest"], second_low.getName(): not state["second"],
-                   after_low.getName(): not state["after"], data_low.getName(): not state["data"],
-                   reset_root.getName(): not state["reset"]})
+                   flag_low.getName(): not state["flag"], after_low.getName(): not state["after"],
+                   data_low.getName(): not state["data"], reset_root.getName(): not state["reset"]})
     memo = {}
     try:
-        held = state["after"] and fill == 1 and not state["newest"]
+        held = state["after"] and fill == 1 and not state["flag"]
         empty = fill == 0 or held
         take = state["data"] and not empty
         written = count
@@ -629,7 +691,7 @@ note("self-check: the next states of the fill, free count, read pointer, bank en
 # ============================================================================
 # Scan: the new registers join the chain after es_fill[0]
 # ============================================================================
-# Three flops in the chain invert the pattern three more times; the scan
+# Four flops in the chain invert the pattern four more times; the scan
 # flush traces the chain and counts them.
 chain_net = neighbour.findITerm("QN").getNet()
 successors = [iterm for iterm in chain_net.getITerms() if iterm.getMTerm().getName() == "SI"]

@@ -367,7 +367,7 @@ def east_port(words, frame_lengths, arrivals=None, configuration=None, start_rul
         index = state["next"]
         if not stored(index):
             return None
-        if start_rule and state["after_flag"] and not stored(index + 1) and words[index][-1] != FLAG:
+        if start_rule and state["after_flag"] and not stored(index + 1) and FLAG not in words[index]:
             return None
         state["next"]      += 1
         state["after_flag"] = words[index][-1] == FLAG
@@ -759,10 +759,10 @@ def start_held(store, after_flag):
     """Whether the start rule of release 1.1 keeps the head word in the store.
 
     The head word starts a frame when the last word taken ended in a flag
-    (after_flag, set after a core reset). It waits while it is the only word
-    stored and ends in no flag.
+    (after_flag, set after a core reset), so a flag in any of its bytes ends
+    that frame. It waits while it is the only word stored and holds no flag.
     """
-    return after_flag and len(store) == 1 and store[0][-1] != FLAG
+    return after_flag and len(store) == 1 and FLAG not in store[0]
 
 
 def fixed_cm_answers(writes, start_rule=False, holds=None):

@@ -54,6 +54,11 @@ def client_line(packets, gaps, start_rule):
     return fixed_cm_line(segments, start_rule)
 
 
+def stuffed_frame(packet):
+    """Stuffed bytes of a packet with its FCS and closing flag."""
+    return model.stuff_octets(packet) + model.stuff_octets(model.fcs_octets(packet)) + bytes([model.FLAG])
+
+
 def limit_contents(generator, length):
     """Few escapes before the last word's second half, many from it on."""
     border = 16 * ((length - 1) // 16) + 8
@@ -172,6 +177,52 @@ def test_client_runs_keep_up():
         receiver, underruns, holds = client_line(packets, gaps, True)
         assert underruns == 0 and receiver.good == packets
         assert max(holds.values(), default=0) <= 2
+
+
+def test_lone_first_word_with_a_flag_inside():
+    # Frame Z ends on a word boundary with the store far from low, so the end of the short frame A is
+    # not completed with flags and the first bytes of frame B fill its word before B's source stalls.
+    # That word is alone behind Z's flag and holds A's closing flag, so it is taken, and B aborts once
+    escapes = bytes([0x7E, 0x7D] * 120)
+    z = next(escapes + bytes(tail) for tail in range(32) if len(stuffed_frame(escapes + bytes(tail))) % 16 == 0)
+    a = bytes([0x41, 0x42, 0x43])
+
+    # No partial word is completed here, so B's end lands on a word boundary too
+    b = next(packet for packet in (bytes(range(0x20, 0x20 + length)) for length in range(64, 80))
+             if (len(stuffed_frame(a)) + len(stuffed_frame(packet))) % 16 == 0)
+    z_stream = stuffed_frame(z)
+    b_stream = stuffed_frame(b)
+    stream   = stuffed_frame(a) + b_stream
+    word     = stream[:16]
+    assert len(z_stream) % 16 == 0 and stream.index(model.FLAG) < 15
+    assert model.FLAG not in stream[16:-1]
+
+    # Stuffer: Z at two words a cycle, A, B's first bytes, 200 cycles of stall, the rest of B
+    segments  = [z_stream[index:index + 32] for index in range(0, len(z_stream), 32)]
+    segments += [stuffed_frame(a), b_stream[:16]] + [b""] * 200
+    segments += [b_stream[index:index + 16] for index in range(16, len(b_stream), 16)] + [b""] * 60
+    writes  = model.accumulator_words(segments, below_low=False)
+    written = next(cycle for cycle, words in enumerate(writes) if word in words)
+
+    # The store drains at one word a cycle, and at most Z's words are ahead of A's end
+    bound = len(z_stream) // 16 + 1
+    for start_rule in (False, True):
+        holds = []
+        sent, underruns = model.fixed_cm_answers(writes, start_rule, holds)
+        receiver = receive_unscrambled(sent)
+        delay    = sent.index(word) - written
+        assert delay <= bound
+        assert receiver.good == [z, a] and receiver.aborts == underruns == 1
+        assert holds == []
+
+    # East port: the same word first after a core reset, and B's other words 20 positions into frame 2,
+    # the first with data
+    words = model.pack_words(stream)
+    configuration = {0: {"GMP_P": 40, "CM_MIN": 40, "CM_MAX": 40}}
+    answers, _, mapper = model.east_port(words, [952, 40, 40], arrivals=[0] + [1012] * (len(words) - 1),
+                                         configuration=configuration, start_rule=True)
+    receiver = model.receive(answers[992:], [40], [40], positions=40)
+    assert mapper.underruns == receiver.aborts == 1 and receiver.good == [a]
 
 
 # ============================================================================

@@ -18,7 +18,7 @@ endif
 START_RULE_BIN := $(START_RULE_BUILD)/release$(START_RULE_RELEASE)
 
 # Cases at 16 escape slots, and at the smallest value of this build
-START_RULE_CASES     ?= hold traffic starved reset sample watermark_two watermark_low watermark_end
+START_RULE_CASES     ?= hold traffic starved reset sample watermark_two watermark_low watermark_end flag_inside
 START_RULE_CASES_E12 ?= hold escape_slots
 
 START_RULE_SOURCES = \

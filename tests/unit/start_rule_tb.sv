@@ -138,12 +138,13 @@ module start_rule_tb #(
         CHECK_FRAMES,
         CHECK_HELD_POSITIONS,
         CHECK_REACHED,
+        CHECK_END_SENT,
         CHECKS
     } check_t;
 
     string check_name [CHECKS] = '{
         "hold", "release", "fill", "sample", "answer", "flags", "underrun_pulse",
-        "no_underrun", "frames", "held_positions", "reached"
+        "no_underrun", "frames", "held_positions", "reached", "end_sent"
     };
 
     int    check_errors [CHECKS];
@@ -191,6 +192,21 @@ module start_rule_tb #(
             end
         end
         return ~crc;
+    endfunction
+
+    // Bytes of the frame once stuffed, with the FCS and the closing flag
+    function automatic int stuffed_length(input logic [7:0] frame [$]);
+        logic [31:0] fcs;
+        int          length;
+        fcs    = fcs32(frame);
+        length = 5;
+        foreach (frame[i]) begin
+            length += 1 + int'(is_escape(frame[i]));
+        end
+        for (int k = 0; k < 4; k++) begin
+            length += int'(is_escape(fcs[8 * k +: 8]));
+        end
+        return length;
     endfunction
 
     // stall_word: the source stalls for stall_cycles before that word
@@ -275,6 +291,7 @@ module start_rule_tb #(
     int          frames_bad        = 0;
     int          frames_lost       = 0;
     int          aborts_received   = 0;
+    int          end_sent_cycle    [$];
 
     task automatic scramble_serial(input logic [127:0] word, output logic [127:0] result);
         logic sent;
@@ -310,6 +327,7 @@ module start_rule_tb #(
         end
         length = expected_length.pop_front();
         match  = (length == received.size());
+        end_sent_cycle.push_back(cycle);
         if (trace) begin
             $display("trace %0d: frame %s, %0d bytes received, %0d sent", cycle, aborted ? "aborted" : "end", received.size(), length);
         end
@@ -392,6 +410,7 @@ module start_rule_tb #(
     int held_answers         = 0;
     int released_behind      = 0;
     int lone_flag_end_taken  = 0;
+    int lone_flag_inside_taken = 0;
     int held_runs_two        = 0;
     int start_pair_written   = 0;
     int start_behind_flag    = 0;
@@ -403,9 +422,42 @@ module start_rule_tb #(
         return word[127:120] == 8'h7E;
     endfunction
 
-    function automatic logic rule_holds();
-        return store_word.size() == 1 && after_flag && !ends_flag(store_word[0]);
+    function automatic logic holds_flag(input logic [127:0] word);
+        for (int i = 0; i < 16; i++) begin
+            if (word[8 * i +: 8] == 8'h7E) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
     endfunction
+
+    // Since byte 0 of the word starts a frame, a flag in any byte ends it
+    function automatic logic rule_holds();
+        return store_word.size() == 1 && after_flag && !holds_flag(store_word[0]);
+    endfunction
+
+    // Frame ends written to the store
+    int           end_written_cycle [$];
+    int           end_written_ahead [$];
+    int           end_written_byte  [$];
+    logic [127:0] end_written_word  [$];
+    logic         written_flag = 1'b1;
+
+    // A closing flag follows a byte of its frame, and a flag that completes
+    // a word follows a flag
+    task automatic note_frame_ends(input logic [127:0] word);
+        for (int i = 0; i < 16; i++) begin
+            logic is_flag;
+            is_flag = word[8 * i +: 8] == 8'h7E;
+            if (is_flag && !written_flag) begin
+                end_written_cycle.push_back(cycle);
+                end_written_ahead.push_back(store_word.size());
+                end_written_byte.push_back(i);
+                end_written_word.push_back(word);
+            end
+            written_flag = is_flag;
+        end
+    endtask
 
     task automatic clear_reference();
         store_word.delete();
@@ -430,6 +482,12 @@ module start_rule_tb #(
         sample_fill       = -1;
         held_run          = 0;
         empty_while_written = 1'b0;
+        written_flag      = 1'b1;
+        end_written_cycle.delete();
+        end_written_ahead.delete();
+        end_written_byte.delete();
+        end_written_word.delete();
+        end_sent_cycle.delete();
     endtask
 
     // ========================================================================
@@ -558,6 +616,8 @@ module start_rule_tb #(
                         if (empty_while_written) written_then_held++;
                     end else if (store_word.size() == 1 && after_flag && ends_flag(store_word[0])) begin
                         lone_flag_end_taken++;
+                    end else if (store_word.size() == 1 && after_flag && holds_flag(store_word[0])) begin
+                        lone_flag_inside_taken++;
                     end
                     held_run            = 0;
                     empty_while_written = 1'b0;
@@ -602,8 +662,10 @@ module start_rule_tb #(
             if (store_word.size() == 1 && ends_flag(store_word[0]) && !ends_flag(es_word0)) begin
                 start_behind_flag++;
             end
+            note_frame_ends(es_word0);
             store_word.push_back(es_word0);
             if (es_write_count == 2'd2) begin
+                note_frame_ends(es_word1);
                 store_word.push_back(es_word1);
             end
         end
@@ -863,6 +925,50 @@ module start_rule_tb #(
         wait_idle();
     endtask
 
+    // A short frame A whose end shares a word with the first bytes of a
+    // stalled frame B, that word alone in the store behind a frame Z that
+    // ends on a word boundary
+    task automatic case_flag_inside();
+        int delay;
+        int bound;
+        low_watermark = 9'd0;
+
+        // Z: escapes fill the store, and a plain tail ends its stuffed bytes
+        // on a word boundary
+        for (int tail = 0; tail < 32; tail++) begin
+            plain_frame(480 + tail, 0, 480, frame);
+            if (stuffed_length(frame) % 16 == 0) break;
+        end
+        queue_frame(frame, 40);
+        plain_frame(3, 0, 0, frame);  queue_frame(frame, 0);
+        plain_frame(64, 0, 0, frame); queue_frame(frame, 0, 1, 3000);
+
+        // B's first bytes leave with A's word and B aborts once
+        expected_underruns = 1;
+        wait_idle();
+        low_watermark = 9'd32;
+        expect_reached("lone first words taken with a flag inside", lone_flag_inside_taken);
+
+        // Words as built
+        check_used[CHECK_REACHED] = 1'b1;
+        if (end_written_byte.size() < 2 || end_written_byte[0] != 15 || ends_flag(end_written_word[1])
+            || end_written_ahead[1] <= 4) begin
+            fail(CHECK_REACHED, "Z not ending on a word boundary, or A's word ending in a flag or written at 4 words or fewer");
+            return;
+        end
+
+        // Drain time: the words ahead of A's end leave at one a cycle, and an
+        // answer comes six cycles after its request
+        check_used[CHECK_END_SENT] = 1'b1;
+        bound = end_written_ahead[1] + 6;
+        delay = (end_sent_cycle.size() >= 2) ? end_sent_cycle[1] - end_written_cycle[1] : cycle - end_written_cycle[1];
+        $display("A's end written at cycle %0d behind %0d words, sent %0d cycles later, bound %0d",
+                 end_written_cycle[1], end_written_ahead[1], delay, bound);
+        if (end_sent_cycle.size() < 2 || delay > bound) begin
+            fail(CHECK_END_SENT, $sformatf("A's end sent %0d cycles after it was written, bound %0d", delay, bound));
+        end
+    endtask
+
     // ========================================================================
     // Run
     // ========================================================================
@@ -890,6 +996,7 @@ module start_rule_tb #(
             "watermark_low": case_watermark_low();
             "watermark_end": case_watermark_end();
             "escape_slots":  case_escape_slots();
+            "flag_inside":   case_flag_inside();
             default: begin
                 $display("BENCH FAIL start_rule: unknown case %s", name);
                 $finish;
