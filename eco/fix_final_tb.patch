@@ -1,6 +1,6 @@
 diff -ruN a/hdlc_mapper_tb.sv b/hdlc_mapper_tb.sv
---- a/hdlc_mapper_tb.sv	2026-12-21 20:18:30.731049471 +0000
-+++ b/hdlc_mapper_tb.sv	2026-12-21 20:18:30.736167846 +0000
+--- a/hdlc_mapper_tb.sv	2026-12-23 12:18:21.373183176 +0000
++++ b/hdlc_mapper_tb.sv	2026-12-23 12:28:02.927139447 +0000
 @@ -256,6 +256,7 @@
    `include "hdlc_tests_control.svh"
    `include "hdlc_tests_conflicts.svh"
@@ -9,18 +9,19 @@ diff -ruN a/hdlc_mapper_tb.sv b/hdlc_mapper_tb.sv
  
    // ==========================================================================
    // Run
-@@ -306,6 +307,8 @@
+@@ -306,6 +307,9 @@
          "control_cfg_reset":  test_control_cfg_reset();
          "control_throughput": test_control_throughput();
          "control_credit":     test_control_credit();
 +        "start_rule":         test_start_rule();
 +        "control_start_rule": test_control_start_rule();
++        "start_rule_flag":    test_start_rule_flag();
          default:              fail($sformatf("unknown test %s", test_name));
        endcase
        finish_test();
 diff -ruN a/hdlc_receiver.sv b/hdlc_receiver.sv
---- a/hdlc_receiver.sv	2026-12-21 20:18:30.731271507 +0000
-+++ b/hdlc_receiver.sv	2026-12-21 20:18:30.736453280 +0000
+--- a/hdlc_receiver.sv	2026-12-23 12:18:21.373322987 +0000
++++ b/hdlc_receiver.sv	2026-12-23 12:18:21.377574495 +0000
 @@ -195,13 +195,6 @@
      return found;
    endfunction
@@ -45,8 +46,8 @@ diff -ruN a/hdlc_receiver.sv b/hdlc_receiver.sv
        control_candidate = 0;
        control_resume    = 1;
 diff -ruN a/hdlc_scoreboard_pkg.sv b/hdlc_scoreboard_pkg.sv
---- a/hdlc_scoreboard_pkg.sv	2026-12-21 20:18:30.731413803 +0000
-+++ b/hdlc_scoreboard_pkg.sv	2026-12-21 20:18:30.736589736 +0000
+--- a/hdlc_scoreboard_pkg.sv	2026-12-23 12:18:21.373414078 +0000
++++ b/hdlc_scoreboard_pkg.sv	2026-12-23 12:18:21.377769991 +0000
 @@ -64,7 +64,6 @@
  
    logic [7:0]  control_image    [CONTROL_SLOTS][$];
@@ -86,8 +87,8 @@ diff -ruN a/hdlc_scoreboard_pkg.sv b/hdlc_scoreboard_pkg.sv
      control_count[slot]    = 0;
      control_aborts[slot]   = 0;
 diff -ruN a/hdlc_tests_inserter.svh b/hdlc_tests_inserter.svh
---- a/hdlc_tests_inserter.svh	2026-12-21 20:18:30.731716781 +0000
-+++ b/hdlc_tests_inserter.svh	2026-12-21 20:18:30.736798427 +0000
+--- a/hdlc_tests_inserter.svh	2026-12-23 12:18:21.373573215 +0000
++++ b/hdlc_tests_inserter.svh	2026-12-23 12:18:21.377972140 +0000
 @@ -337,7 +337,7 @@
      int         period;
      control_content(sent_length(field), kind, octets);
@@ -119,8 +120,8 @@ diff -ruN a/hdlc_tests_inserter.svh b/hdlc_tests_inserter.svh
    task automatic test_control_lengths();
 diff -ruN a/hdlc_tests_start_rule.svh b/hdlc_tests_start_rule.svh
 --- a/hdlc_tests_start_rule.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/hdlc_tests_start_rule.svh	2026-12-21 20:18:30.737236798 +0000
-@@ -0,0 +1,246 @@
++++ b/hdlc_tests_start_rule.svh	2026-12-23 12:31:58.664828702 +0000
+@@ -0,0 +1,327 @@
 +// ============================================================================
 +// hdlc_tests_start_rule.svh : split last words at a fixed Cm, release 1.1
 +// ============================================================================
@@ -366,4 +367,85 @@ diff -ruN a/hdlc_tests_start_rule.svh b/hdlc_tests_start_rule.svh
 +    control_stop();
 +    start_rule_settle("client packets and control frames of the limit");
 +    check_counters();
++  endtask
++
++  // ==========================================================================
++  // A frame's end and the next frame's start in one word
++  // ==========================================================================
++
++  // Packet and FCS octets with their escapes, and the closing flag
++  function automatic int stuffed_length(const ref logic [7:0] octets[$]);
++    return octets.size() + escapes_between(octets, 0, octets.size()) + 4 + fcs_escapes(octets) + 1;
++  endfunction
++
++  // Octets 0 and 1 searched for a frame of stuffed octets whose FCS needs no escape
++  function automatic void tune_frame(ref logic [7:0] octets[$], input int stuffed);
++    for (int tune = 0; tune < 65536; tune++) begin
++      octets[0] = 8'(tune);
++      octets[1] = 8'(tune >> 8);
++      if (fcs_escapes(octets) == 0 && stuffed_length(octets) == stuffed)
++        return;
++    end
++    fail($sformatf("bench fault: no packet of %0d octets found that stuffs to %0d", octets.size(), stuffed));
++  endfunction
++
++  // The long packet's frame ends on a word boundary, so the next word starts a frame. That word
++  // holds the short packet's whole frame and the first octets of the starved one, and the short
++  // packet must not wait for the starved one's source.
++  task automatic test_start_rule_flag();
++    logic [7:0] long_packet    [$];
++    logic [7:0] short_packet   [$];
++    logic [7:0] starved_packet [$];
++    int         offered;
++    int         good_before;
++    int         aborts_before;
++    longint     transfer_cycle;
++    cycle_limit = 20000;
++    run_framer(1, 1);
++
++    // Written before CM_MIN and CM_MAX, so active once the Cm is
++    registers.write_register(ADDRESS_START_THRESHOLD, 1);
++    registers.write_register(ADDRESS_ES_LOW_WATERMARK, 0);
++    registers.write_register(ADDRESS_GMP_P, 64);
++    set_fixed_cm(64);
++
++    // 480 octets, 475 of them escapes, in 60 stuffed words
++    for (int index = 0; index < 480; index++)
++      long_packet.push_back((index < 5) ? plain_octet() : escape_octet());
++    tune_frame(long_packet, 960);
++
++    // 3 plain octets in 8 stuffed ones
++    for (int index = 0; index < 3; index++)
++      short_packet.push_back(plain_octet());
++    tune_frame(short_packet, 8);
++
++    for (int index = 0; index < 64; index++)
++      starved_packet.push_back(plain_octet());
++
++    offered       = packets_offered;
++    good_before   = frames_good;
++    aborts_before = aborts_total;
++    source.push_octets(long_packet, 0, -1, 0, 0);
++    source.push_octets(short_packet, 0, -1, 0, 0);
++    source.push_octets(starved_packet, 0, 2, 6000, 0);
++
++    while (packets_offered < offered + 2)
++      @(posedge clk_core);
++    transfer_cycle = cycle;
++
++    // The long packet's 60 words and the short one's leave at one a cycle, after about 21 cycles
++    // from the ingress port to the line, so its flag is due within 82 cycles; 100 leave a margin
++    while (frames_good < good_before + 2) begin
++      @(posedge clk_core);
++      if (cycle > transfer_cycle + 100)
++        fail($sformatf("short packet not on the line %0d cycles after its transfer, held with the starved one's start",
++                       cycle - transfer_cycle));
++    end
++    note($sformatf("short packet on the line %0d cycles after its transfer", cycle - transfer_cycle));
++
++    // The starved packet aborts once at most
++    wait_source_idle();
++    drain(20000);
++    if (aborts_total > aborts_before + 1)
++      fail($sformatf("starved packet aborted %0d times", aborts_total - aborts_before));
 +  endtask
