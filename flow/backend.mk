@@ -76,9 +76,10 @@ SOURCES_5_5_eco_vt = flow/eco_vt.tcl $(TIMING_SOURCES)
 $(BUILD)/5_5_eco_vt.odb: $(BUILD)/5_4_eco_slew.odb $(call inputs,5_5_eco_vt)
 	$(call stage,5_5_eco_vt,env STAGE=5_5_eco_vt $(OPENROAD) flow/eco_vt.tcl)
 
-# Release 1.1 takes its final database from the ECO of flow/eco_fix.mk, and
-# the levels of release 1.3 from flow/spare.mk and flow/metal.mk
-ifeq ($(ECO_START_BUILD)$(SPARE_START_BUILD)$(METAL_START_BUILD),)
+# Release 1.1 takes its final database from the ECO of flow/eco_fix.mk, the
+# speed grade from its hold stage (flow/grade.mk), and the levels of release
+# 1.3 from flow/spare.mk and flow/metal.mk
+ifeq ($(ECO_START_BUILD)$(SPARE_START_BUILD)$(METAL_START_BUILD)$(GRADE),)
 $(BUILD)/6_final.odb: $(BUILD)/5_5_eco_vt.odb $(call inputs,6_1_finish)
 	$(call stage,6_1_finish,$(OPENROAD) flow/finish.tcl)
 endif
