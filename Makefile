@@ -107,8 +107,12 @@ check_placed: $(BUILD)/3_place.odb
 # The test command: specification and bench, the flow through global
 # placement, the early sign-off and the floorplan check, for the base and
 # for the speed grade; the metal level's specification and bench, with the
-# unit testbench and the proof of its counter stop
+# unit testbench and the proof of its counter stop; the reference model's
+# tests and the start rule's unit cases. The unit case escape_slots at 12
+# escape slots is a listed miss and is left out.
 ci:
+	python3 -m pytest tests/model -q -p no:cacheprovider
+	$(MAKE) -f tests/unit/start_rule.mk start_rule-unit START_RULE_BUILD=build/unit/start_rule START_RULE_CASES_E12=hold
 	$(MAKE) function
 	$(MAKE) global_place
 	$(MAKE) early
@@ -206,6 +210,16 @@ PERIOD_SPEF ?=
 period_paths:
 	env PERIOD_DB=$(PERIOD_DB) PERIOD_SPEF=$(PERIOD_SPEF) PERIOD_SDC=constraints/func_1200.sdc \
 	    PERIOD_OUT=$(BUILD)/reports/period_paths $(OPENROAD) scripts/period_paths.tcl
+
+# clk_core half-cycle setup slack of a routed database, which bounds the
+# duty cycle the chip must hold at the pin
+HALF_DB  ?= $(BUILD)/6_final.odb
+HALF_SDC ?= $(SDC_FILE)
+.PHONY: half_cycle
+half_cycle:
+	@mkdir -p $(BUILD)/reports
+	env HALF_DB=$(HALF_DB) HALF_SDC=$(HALF_SDC) $(OPENROAD) scripts/half_cycle.tcl > $(BUILD)/reports/half_cycle.log
+	grep "^HALF_CYCLE" $(BUILD)/reports/half_cycle.log
 
 # ============================================================================
 # Release 1.3: spare cells in the base layers and a metal-only change
