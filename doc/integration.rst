@@ -201,6 +201,23 @@ clock to its pin and balances its own registers on each interface against the
 block's register arrival (section 8). The block is timed with 27 ps of setup and
 8 ps of hold uncertainty on both clocks.
 
+``clk_core`` is timed at a 50% duty cycle. The inputs of the nine macros are
+launched on its falling edge, so a high phase longer than half the period
+takes time from those paths, and a shorter one from the paths captured on the
+falling edge. The chip holds the duty cycle at the pin within the limits of
+the table, which are the worst half-cycle setup slacks at SS of the signed-off
+databases as a share of the period (``make half_cycle``, run r21).
+
+.. table:: Duty cycle of ``clk_core`` at the pin
+
+   =====================  ===========  ============================  ==========================
+   Levels                 Period (ps)  High phase at most            High phase at least
+   =====================  ===========  ============================  ==========================
+   Every level but the    888.88       52.6% (23.2 ps of slack,      34.2% (141.2 ps of slack,
+   speed grade                         ``hdlc_mapper_metal``)        ``hdlc_mapper_final``)
+   ``hdlc_mapper_1200``   833.33       51.9% (16.0 ps of slack)      32.2% (149.1 ps of slack)
+   =====================  ===========  ============================  ==========================
+
 4.2 Port budgets
 ----------------
 

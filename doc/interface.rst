@@ -98,8 +98,9 @@ with ``in_sop`` and cleared by one with ``in_eop``.
 3.3 Flow control
 ----------------
 
-``in_ready`` is low while the core is in reset and in the first cycle after
-the core reset ends. It is high at most four cycles after the core reset ends,
+The core reset ends when ``rst_core_n`` rises, and cycles after it are counted
+from the first rising edge of ``clk_core`` after that. ``in_ready`` is low
+while the core is in reset and in the first cycle after the core reset ends. It is high at most four cycles after the core reset ends,
 and falls when 250 of the 256 entries of the ingress store (512 words) are in
 use, which leaves room for the words still on their way into the store.
 Sustained rate is one word per cycle for packets without flag or escape
@@ -133,7 +134,9 @@ therefore always a flag, and a byte 0x7D always starts an escape.
 After a core reset the stream begins with flags, so every frame has a flag in
 front of it. Extra flags can be inserted between frames in two places. While
 the elastic store holds fewer words than ``ES_LOW_WATERMARK``, a partial word
-that ends in a closing flag is completed with flags. A data position that
+that ends in a closing flag is completed with flags. The fill compared is the
+elastic store's own, of the cycle before, without the words still in the
+stuffer. A data position that
 finds the elastic store empty after a flag is filled with 16 flags (section
 5.4). A receiver must accept any number of flags between frames.
 
@@ -161,10 +164,10 @@ The framer asks for one 16-byte payload word in each cycle in which
 ``odu_slot_req`` is high. ``odu_frame_start`` is read only together with
 ``odu_slot_req``, and marks the first request of an OPU4 frame.
 
-Every request sampled while the core is out of reset is answered exactly six
-cycles later: if the request is high in cycle n, ``odu_data_valid`` is high in
+A request is answered when ``rst_core_n`` is high at the edge that samples it,
+exactly six cycles later: if the request is high in cycle n, ``odu_data_valid`` is high in
 cycle n + 6 with the word in ``odu_data``. ``odu_data_valid`` is low in every
-other cycle. A request sampled during a core reset is not answered.
+other cycle. A request sampled with ``rst_core_n`` low is not answered.
 
 5.2 Positions and GMP
 ---------------------
@@ -287,13 +290,26 @@ Each reset acts on its own domain only.
    ================  ==================================================  ================================================
    Reset             ``clk_core`` side                                   ``clk_cfg`` side
    ================  ==================================================  ================================================
-   ``rst_core_n``    Every register, counter, store and pipeline         An access in progress waits. ``cfg_ack`` falls
-                     returns to its reset value. Stored packets are      within three ``clk_cfg`` cycles and no access
-                     lost. ``in_ready`` and ``odu_data_valid`` are low   is acknowledged until the core is out of reset
+   ``rst_core_n``    Every register, counter, store and pipeline         An access not yet acknowledged waits.
+                     returns to its reset value. Stored packets are      ``cfg_ack`` is low from the fourth rising
+                     lost. ``in_ready`` and ``odu_data_valid`` are low   ``clk_cfg`` edge after the assertion (the fifth
+                                                                         when a synchronizer resolves late) until the
+                                                                         core is out of reset
    ``rst_cfg_n``     Unaffected, and traffic continues                   ``cfg_ack`` is low. An access in progress is
                                                                          abandoned, and may or may not have been
                                                                          performed
    ================  ==================================================  ================================================
+
+For an access performed before the core reset, ``cfg_ack`` can still rise at
+any of the first three rising ``clk_cfg`` edges after ``rst_core_n`` is
+asserted (the fourth when a synchronizer resolves late). An access whose
+``cfg_ack`` rose before the core reset is not performed again. If ``cfg_req``
+is still high, ``cfg_ack`` rises again after the reset, and a read returns its
+data of before the reset.
+
+A request that is high when ``rst_cfg_n`` is released is started after the
+reset, once. ``clk_cfg`` may be stopped while ``rst_cfg_n`` is held low, and
+the core is unaffected.
 
 An access that a reset makes the block perform twice gives the same result,
 because no register has a side effect on read, and a counter is cleared by any
@@ -395,8 +411,8 @@ counter does. A write of ``CONTROL_INTERVAL`` never meets a load of the
 interval timer, because loads happen only on a write of ``CONTROL_CONFIG`` or
 while writes are held.
 
-An access in progress when the core resets is performed after the reset, on
-the registers as the reset left them (section 6.2). A write of
+An access not yet acknowledged when the core resets is performed after the
+reset, on the registers as the reset left them (section 6.2). A write of
 ``CONTROL_CONFIG`` with ``ENABLE`` set that is in flight across a core reset
 therefore finds ``CORE_RESET`` set and leaves ``ENABLE`` clear (section 9.6).
 
@@ -643,13 +659,13 @@ Each reset acts on its own domain only, as in section 6.2.
                      after the frame in flight if it is held
    ================  ==============================================================
 
-An access in progress when the core resets waits, and is performed after the
-reset on the registers as the reset left them (section 6.2). A write held by a
+An access not yet acknowledged when the core resets waits, and is performed
+after the reset on the registers as the reset left them (section 6.2). A write held by a
 control frame is such an access. A write of ``CONTROL_CONFIG`` with ``ENABLE``
 set that is in flight across a core reset therefore finds ``CORE_RESET`` set
 and leaves ``ENABLE`` clear, so a frame loaded before the reset is never sent
-from the cleared buffer. A write of 1 to ``CORE_RESET`` in flight across the
-reset clears the bit after it, and the data writes that follow it in the load
+from the cleared buffer. A write of 1 to ``CORE_RESET`` not yet acknowledged
+when the core resets clears the bit after it, and the data writes that follow it in the load
 all reach the reset buffer.
 
 A write that a reset makes the block perform twice (section 6.2) leaves the
@@ -900,10 +916,28 @@ sections 1 to 9.
 --------------------------------
 
 The first paragraph of section 9.9 holds for the final revision. A packet
-started on ``START_THRESHOLD`` and starved by its source still underruns, as
-section 4.3 says. Its first word is held while the store holds nothing else,
-so a packet starved after its first word sends flags until its source resumes,
-and one starved later aborts once.
+started on ``START_THRESHOLD`` and starved by its source either waits, with
+flags sent until its source resumes, or aborts once, as section 4.3 allows.
+Which one depends on the words transferred before the source stops and on
+what came before the packet, as the table below gives for packets of eight
+words starved after one to seven words, with ``START_THRESHOLD`` at 1, Cm = P
+and the framer requesting in every cycle. Plain and escape-heavy words behave
+alike. A packet that waits sends no abort and leaves ``UNDERRUNS`` unchanged.
+Its first words wait ahead of the elastic store, where the fill in ``STATUS``
+does not count them, except a word that the start rule holds, which is
+counted.
+
+.. table:: Starved packets of release 1.1
+
+   =============================================  ==========================  ================
+   Before the packet                              Waits, words transferred    Aborts once,
+                                                  (``STATUS`` fill)           words transferred
+   =============================================  ==========================  ================
+   An idle line                                   1 or 2 (0)                  3 or more
+   A packet of one or three words                 1 (0), 2 or 3 (1)           4 or more
+   A frame whose end was written while the store  1 (0)                       2 or more
+   held 4 words or more
+   =============================================  ==========================  ================
 
 11. Release 1.3
 ===============
