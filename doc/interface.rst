@@ -879,8 +879,8 @@ sections 1 to 9.
                                  of two words or more, since the frame's second word or its end
                                  is written within two cycles of its first
    A frame's end written ahead   Sent within the store's drain time, since a word that holds a
-   of a starved packet           flag is never held. The packet behind it aborts once if its
-                                 source stays quiet after its first bytes (section 4.3)
+   of a starved packet           flag is never held. A packet whose first bytes share that word
+                                 aborts once if its source then stays quiet (section 4.3)
    Section 4.2                   Flags also complete a partial word while the store holds fewer
                                  than 4 words (section 10.2)
    Section 6.3,                  A value of 0 to 3 acts as 4. Reads return the value written
@@ -918,26 +918,33 @@ sections 1 to 9.
 The first paragraph of section 9.9 holds for the final revision. A packet
 started on ``START_THRESHOLD`` and starved by its source either waits, with
 flags sent until its source resumes, or aborts once, as section 4.3 allows.
-Which one depends on the words transferred before the source stops and on
-what came before the packet, as the table below gives for packets of eight
-words starved after one to seven words, with ``START_THRESHOLD`` at 1, Cm = P
-and the framer requesting in every cycle. Plain and escape-heavy words behave
-alike. A packet that waits sends no abort and leaves ``UNDERRUNS`` unchanged.
-Its first words wait ahead of the elastic store, where the fill in ``STATUS``
-does not count them, except a word that the start rule holds, which is
-counted.
+A packet that waits sends no abort and leaves ``UNDERRUNS`` unchanged. The
+ingress port and the pair buffer keep up to two transferred words of a packet
+back until the words after them arrive. Those words are not stored, so they
+neither start the packet nor count in the ``STATUS`` fill, and a packet
+starved after them waits. A started packet waits only while the start rule
+holds its one stored word, which ``STATUS`` counts.
+
+The table gives the outcome for packets of eight words starved after one to
+seven words, with ``START_THRESHOLD`` at 1, Cm = P and the framer requesting
+in every cycle. Escape-heavy words behave as plain ones after an idle line.
+Where a plain packet waits with a held word, an escape-heavy one can abort
+once instead, since one escaped word can fill two words of the store.
 
 .. table:: Starved packets of release 1.1
 
-   =============================================  ==========================  ================
-   Before the packet                              Waits, words transferred    Aborts once,
-                                                  (``STATUS`` fill)           words transferred
-   =============================================  ==========================  ================
+   =============================================  ==========================  =================
+   Before the packet                              Waits, words transferred    Aborts once, words
+                                                  (``STATUS`` fill)           transferred
+   =============================================  ==========================  =================
    An idle line                                   1 or 2 (0)                  3 or more
-   A packet of one or three words                 1 (0), 2 or 3 (1)           4 or more
+   A packet of one word                           1 (0), 2 (0 or 1)           4 or more
+   A packet of one word, 3 words transferred      on one of the two cycles    on the other cycle
+                                                  of offer tried (1)          of offer
+   A packet of three words                        1 (0), 2 or 3 (1)           4 or more
    A frame whose end was written while the store  1 (0)                       2 or more
    held 4 words or more
-   =============================================  ==========================  ================
+   =============================================  ==========================  =================
 
 11. Release 1.3
 ===============
