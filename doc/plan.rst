@@ -662,8 +662,9 @@ netlist with the changed RTL, synthesised by the flow's own stage.
 10.3 Area
 ---------
 
-The rule adds about 3.9 um2 in both revisions (three scan flops and 32 to 34
-gates). The final revision's release 1.0 database stands 1.04 um2 under its
+The rule adds 12.8 um2 to the base and 13.0 um2 to the final (four scan
+flops and 139 to 142 gates, most of them the byte comparators of
+``newest_flag``; run r21). The final revision's release 1.0 database stands 1.04 um2 under its
 48% limit, because the slew stage sizes repair buffers down only until the
 limit is met with 1 um2 to spare. The ECO therefore finds the room at that
 cause. Buffers that repair sized for slew, with 50 ps of setup slack and an
@@ -870,7 +871,10 @@ Hold is repaired at SS and FF with the flow's 5 ps margin. SLVT cells on
 short paths are faster at FF, so more hold cells are expected than at 888.88
 ps, and hold is judged at FF as well as SS. The last stage swaps Vt on paths
 short of setup without a hold repair after it, and a flop swapped to SLVT
-loses 4 to 6 ps of FF hold, so hold at FF is judged after that stage. The
+loses 4 to 6 ps of FF hold, so hold at FF is judged after that stage. A
+stage of the grade alone (``flow/grade_hold.tcl``) follows it and returns each
+SLVT cell ahead of a remaining hold miss to its LVT twin unless the worst
+setup slack falls, keeping every wire, and fails if hold still misses. The
 released base signs off at +3.2 ps of FF hold, under the flow's 5 ps margin,
 on a scan path from ``write_data_q[4]`` of an ingress-store wrapper.
 

@@ -82,6 +82,23 @@ level. Development is the build started from commit 35840e9, and clean the
 (e) The changed nets alone routed again; 89 violations in every rip-up
 round (record of r20).
 
+Run r21 built every level with the start rule mended (commits 597db97 to
+dee843e) in one build folder, by the targets that ``make signoff`` runs.
+
+.. table:: Runs of the mended start rule
+
+   =====  ========================  ==================  ==============  ========  =========  ========  ===  ==========
+   Run    Level                     Stage reached       Setup WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+   =====  ========================  ==================  ==============  ========  =========  ========  ===  ==========
+   r21    base, release 1.1         GDS, release        +8.9            0         +3.2       0         0    4,594
+   r21    final, release 1.1        GDS, sign-off       +10.9           0         +1.7       0         0    5,049
+   r21    grade                     GDS, sign-off (f)   +5.3            0         +3.0       0         0    4,596
+   r21    spare                     GDS, release        +8.3            0         +3.2       0         0    4,764
+   r21    metal                     GDS, release        +16.6           0         +3.3       0         0    4,764
+   =====  ========================  ==================  ==============  ========  =========  ========  ===  ==========
+
+(f) Own check ``check_clock_skew`` fails: 48.7 ps against 40 ps.
+
 (b) SS only. (c) ``signoff run --only timing,layout,logic``. (d) At global
 route after repair, against +15.1 ps with the rule.
 

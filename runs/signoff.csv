@@ -16,22 +16,22 @@ hdlc_mapper,timed_endpoints,23774
 hdlc_mapper,wire_length_um,217706
 hdlc_mapper_1200,bench_ingress_words_per_kcycle,1000
 hdlc_mapper_1200,bench_mapped_latency_cycles,6
-hdlc_mapper_1200,cell_area_um2,4596.24
+hdlc_mapper_1200,cell_area_um2,4596.49
 hdlc_mapper_1200,core_area_um2,19584.3
 hdlc_mapper_1200,die_area_um2,20836.6
 hdlc_mapper_1200,excepted_endpoints,320
 hdlc_mapper_1200,exceptions,26
-hdlc_mapper_1200,hold_slack_ns,0.003054
+hdlc_mapper_1200,hold_slack_ns,0.002979
 hdlc_mapper_1200,max_delays_ns,15.8333
 hdlc_mapper_1200,period_ns,0.83333
-hdlc_mapper_1200,power_mw,95.4315
-hdlc_mapper_1200,setup_slack_ns,0.006557
-hdlc_mapper_1200,synth_cells,29432
-hdlc_mapper_1200,timed_endpoints,23786
-hdlc_mapper_1200,wire_length_um,224795
+hdlc_mapper_1200,power_mw,95.064
+hdlc_mapper_1200,setup_slack_ns,0.005289
+hdlc_mapper_1200,synth_cells,29405
+hdlc_mapper_1200,timed_endpoints,23790
+hdlc_mapper_1200,wire_length_um,224418
 hdlc_mapper_eco,bench_ingress_words_per_kcycle,1000
 hdlc_mapper_eco,bench_mapped_latency_cycles,6
-hdlc_mapper_eco,cell_area_um2,4585.64
+hdlc_mapper_eco,cell_area_um2,4594.45
 hdlc_mapper_eco,core_area_um2,19584.3
 hdlc_mapper_eco,die_area_um2,20836.6
 hdlc_mapper_eco,excepted_endpoints,320
@@ -39,11 +39,11 @@ hdlc_mapper_eco,exceptions,26
 hdlc_mapper_eco,hold_slack_ns,0.003188
 hdlc_mapper_eco,max_delays_ns,15.8889
 hdlc_mapper_eco,period_ns,0.88888
-hdlc_mapper_eco,power_mw,89.442
-hdlc_mapper_eco,setup_slack_ns,0.00942
-hdlc_mapper_eco,synth_cells,29432
-hdlc_mapper_eco,timed_endpoints,23786
-hdlc_mapper_eco,wire_length_um,218192
+hdlc_mapper_eco,power_mw,89.4767
+hdlc_mapper_eco,setup_slack_ns,0.008923
+hdlc_mapper_eco,synth_cells,29405
+hdlc_mapper_eco,timed_endpoints,23790
+hdlc_mapper_eco,wire_length_um,219556
 hdlc_mapper_final,bench_control_ingress_words_per_kcycle,1000
 hdlc_mapper_final,bench_ingress_words_per_kcycle,1000
 hdlc_mapper_final,bench_mapped_latency_cycles,6
@@ -68,41 +68,41 @@ hdlc_mapper_final_eco,core_area_um2,19584.3
 hdlc_mapper_final_eco,die_area_um2,20836.6
 hdlc_mapper_final_eco,excepted_endpoints,324
 hdlc_mapper_final_eco,exceptions,26
-hdlc_mapper_final_eco,hold_slack_ns,0.001653
+hdlc_mapper_final_eco,hold_slack_ns,0.001655
 hdlc_mapper_final_eco,max_delays_ns,15.8889
 hdlc_mapper_final_eco,period_ns,0.88888
-hdlc_mapper_final_eco,power_mw,90.5055
-hdlc_mapper_final_eco,setup_slack_ns,0.006341
-hdlc_mapper_final_eco,synth_cells,31977
-hdlc_mapper_final_eco,timed_endpoints,26434
-hdlc_mapper_final_eco,wire_length_um,251681
+hdlc_mapper_final_eco,power_mw,90.5605
+hdlc_mapper_final_eco,setup_slack_ns,0.01087
+hdlc_mapper_final_eco,synth_cells,32117
+hdlc_mapper_final_eco,timed_endpoints,26438
+hdlc_mapper_final_eco,wire_length_um,254399
 hdlc_mapper_metal,bench_ingress_words_per_kcycle,1000
 hdlc_mapper_metal,bench_mapped_latency_cycles,6
-hdlc_mapper_metal,cell_area_um2,4755.34
+hdlc_mapper_metal,cell_area_um2,4764.15
 hdlc_mapper_metal,core_area_um2,19584.3
 hdlc_mapper_metal,die_area_um2,20836.6
 hdlc_mapper_metal,excepted_endpoints,320
 hdlc_mapper_metal,exceptions,26
-hdlc_mapper_metal,hold_slack_ns,0.00318
+hdlc_mapper_metal,hold_slack_ns,0.003324
 hdlc_mapper_metal,max_delays_ns,15.8889
 hdlc_mapper_metal,period_ns,0.88888
-hdlc_mapper_metal,power_mw,89.4396
-hdlc_mapper_metal,setup_slack_ns,0.015109
-hdlc_mapper_metal,synth_cells,29795
-hdlc_mapper_metal,timed_endpoints,23786
-hdlc_mapper_metal,wire_length_um,220491
+hdlc_mapper_metal,power_mw,89.4753
+hdlc_mapper_metal,setup_slack_ns,0.01662
+hdlc_mapper_metal,synth_cells,29833
+hdlc_mapper_metal,timed_endpoints,23790
+hdlc_mapper_metal,wire_length_um,221912
 hdlc_mapper_spare,bench_ingress_words_per_kcycle,1000
 hdlc_mapper_spare,bench_mapped_latency_cycles,6
-hdlc_mapper_spare,cell_area_um2,4755.34
+hdlc_mapper_spare,cell_area_um2,4764.15
 hdlc_mapper_spare,core_area_um2,19584.3
 hdlc_mapper_spare,die_area_um2,20836.6
 hdlc_mapper_spare,excepted_endpoints,320
 hdlc_mapper_spare,exceptions,26
-hdlc_mapper_spare,hold_slack_ns,0.003194
+hdlc_mapper_spare,hold_slack_ns,0.003193
 hdlc_mapper_spare,max_delays_ns,15.8889
 hdlc_mapper_spare,period_ns,0.88888
-hdlc_mapper_spare,power_mw,89.4475
-hdlc_mapper_spare,setup_slack_ns,0.00875
-hdlc_mapper_spare,synth_cells,29432
-hdlc_mapper_spare,timed_endpoints,23786
-hdlc_mapper_spare,wire_length_um,219859
+hdlc_mapper_spare,power_mw,89.4826
+hdlc_mapper_spare,setup_slack_ns,0.008261
+hdlc_mapper_spare,synth_cells,29405
+hdlc_mapper_spare,timed_endpoints,23790
+hdlc_mapper_spare,wire_length_um,221256

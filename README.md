@@ -20,12 +20,48 @@ The picture shows the routed base revision (run r12), drawn
 from its database by `scripts/layout_picture.py`: cell density, the nine
 macros by name, the six reserved M7 bands and the pin edges. The final
 revision's picture, in the same outline, is `doc/layout_final.png` (run r13).
-Release 1.1 adds 37 and 40 cells beside the elastic store and moves none, so
+Release 1.1 adds 143 and 146 cells beside the elastic store and moves none, so
 its layouts are not drawn again. The speed grade's picture is
 `doc/layout_1200.png` (run r17), and the spare level's, with its clusters
 marked, is `doc/layout_spare.png` (run r20).
 
 ## Status
+
+**Release 1.4** mends the start rule of release 1.1 on every level that has
+it: a word that starts a frame is held alone in the elastic store only when
+none of its bytes is a flag, so a complete frame no longer waits behind a
+starved packet (interface, sections 10.1 and 10.3). The change is part of the
+release 1.1 ECO (`eco/fix_rtl.patch`, `flow/eco_fix.py`), so both release 1.1
+databases were made again from release 1.0, the spare and metal levels were
+built again on the new base database, and the speed grade again from its RTL.
+No ECO script or patch became unneeded. Run r21 built every level in one
+build folder with the targets that `make signoff` runs, from commits 597db97
+to dee843e (record of r21):
+
+| Level | Sign-off (r21) | `signoff run --release` (r21) | Own checks, identity (r21) |
+|---|---|---|---|
+| `hdlc_mapper` (base, release 1.0) | SIGNOFF PASS, 28 checks, figures of r14 | - (r14) | - (r20) |
+| `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 29 checks, figures of r14 | - (r14) | - (r20) |
+| `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
+| `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | not run | pass, identical to final 1.0 |
+| `hdlc_mapper_1200` (speed grade) | SIGNOFF PASS, 29 checks | not run | **clock skew 48.7 ps against 40 ps fails**; other checks pass, identical to base 1.0 |
+| `hdlc_mapper_spare` (release 1.3) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
+| `hdlc_mapper_metal` (release 1.3) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
+
+The speed grade is not closed with the mended rule: it passes sign-off, but
+its clock tree, built again with the changed netlist, has 48.7 ps of skew
+against the plan's 40 ps, and the released grade remains release 1.2
+(commit d9e0a39), which has the unmended rule. Its Vt stage also left a
+0.35 ps FF hold miss, which a grade-only stage (`5_6_hold`) removes by
+returning one register to LVT. The new unit case `flag_inside`, bench case
+`start_rule_flag` and model test fail on the unmended rule and pass on the
+mended one, and `make ci` now runs the model tests and the start rule's unit
+cases. `.ci/run` passed on a clean clone of commit bb3dd35 with an empty HOME
+in 967 s. Release 1.4 is the commit that records run r21. The interface
+document also gives the starved packets that wait and abort as measured on
+release 1.1 (section 10.4), the register port around resets (sections 3.3,
+5.1, 6.2, 7 and 9.6), and the integration notes give the duty cycle of
+`clk_core` that the chip must hold (section 4.1).
 
 **Release 1.3** adds two levels built from release 1.1 of the base (plan,
 section 12; interface, section 11). `hdlc_mapper_spare` holds 103 spare
@@ -106,6 +142,18 @@ its release 1.0 database.
 
 Listed misses and weaknesses:
 
+- Release 1.4: the speed grade with the mended rule fails the plan's skew
+  budget (48.7 ps against 40 ps; earliest sinks in the head scheduler and
+  ingress port at 222.8 ps, latest the falling-edge write registers of the
+  ingress store and the elastic store's register files at 271.5 ps), so it
+  is not released; its tree was not built again (record of r21).
+- Release 1.4: `signoff run --release` was not run on the final's release
+  1.1, whose sign-off alone takes about two hours. `make signoff` was not
+  run as one command: the same targets ran by hand in one build, so the
+  five-hour budget of a clean rebuild is still not shown.
+- Release 1.4: the bench case `start_rule_flag` does not assert that the
+  short frame's end and the starved packet's first bytes share a word; it
+  passes only while they do, since the starved packet then aborts.
 - Release 1.3: the top-level bench cannot preload a counter near all ones,
   because sign-off fails a bench that reaches inside the design (seen with
   a preload of `dut.u_registers`). The counter stop is tested by the unit
@@ -131,14 +179,14 @@ Listed misses and weaknesses:
   `ES_LOW_WATERMARK` is checked by the testbenches only. The unit case
   `escape_slots` at 12 escape slots fails on both releases, a build that is
   not made (design review, E5).
-- The final of release 1.1 has +6.3 ps (release 1.0: +8.8 ps) of setup slack, its
+- The final of release 1.1 has +10.9 ps (release 1.0: +8.8 ps) of setup slack, its
   utilisation leaves 6.03 um2 (0.031 points) under 48% for the next change,
-  and its clock tree meets the plan's skew budget by 1.2 ps (38.8 ps against 40 ps).
+  and its clock tree meets the plan's skew budget by 1.3 ps (38.7 ps against 40 ps).
 - The bench case for the inserter's credit judges the start of a control frame
   with nothing draining; the overrun that a credit of 26 causes was reproduced
   only by a trial case outside the bench (run r14). Throughput with the
   inserter on is measured at a 6,000-cycle interval (interface, section 9.7).
-- The speed grade has +6.6 ps of setup slack and 39.4 ps of skew against
+- The released speed grade (release 1.2) has +6.6 ps of setup slack and 39.4 ps of skew against
   the plan's 40 ps. Its ECO stage recovers area and routes every net again,
   which costs about 31 ps that the Vt stage regains; the Vt stage swaps by
   slack with no hold guard of its own (FF hold stayed at +3.1 ps).
@@ -150,35 +198,36 @@ Listed misses and weaknesses:
 ## Targets and results
 
 The table gives each target of the specification against the measured figure
-of each revision. Release 1.0 is from run r14 (`make signoff` on commit
-8490ded), whose figures equal those of run r13 and of the release 1.0
-databases that run r15 rebuilt. Release 1.1 is from run r15. The speed
-grade is from run r19 (release 1.2), whose figures equal those of r17 and
-r18. The levels of release 1.3 are from run r20, whose development and clean
-builds gave the same figures. Own-check
-figures are from the same databases.
+of each level. Release 1.0 is from run r14 (`make signoff` on commit
+8490ded), whose figures equal those of runs r13, r15 and r21. Release 1.1 of
+both revisions, the speed grade and the levels of release 1.3 are from run
+r21, with the start rule mended. The grade's released figures (release 1.2,
+run r19, unmended rule) were +6.6 ps of setup, +3.1 ps of hold and a tree of
+257.4 ps and 39.4 ps. Own-check figures are from the same databases.
 
-| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r15) | Final 1.1 (r15) | Grade 1.2 (r19) | Spare 1.3 (r20) | Metal 1.3 (r20) |
+| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r21) | Final 1.1 (r21) | Grade (r21, not closed) | Spare 1.3 (r21) | Metal 1.3 (r21) |
 |---|---|---|---|---|---|---|---|---|
-| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +9.4 ps | +6.3 ps | 833.33 ps: +6.6 ps | +8.7 ps | +15.1 ps |
-| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps | +3.1 ps | +3.2 ps | +3.2 ps |
+| `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +8.9 ps | +10.9 ps | 833.33 ps: +5.3 ps | +8.3 ps | +16.6 ps |
+| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps | +3.0 ps | +3.2 ps | +3.3 ps |
 | `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass |
 | Modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF | both timed | both timed | both timed | both timed | both timed | both timed |
-| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 18.9 ps | 11.9 ps | 13.3 ps | 13.2 ps |
-| Utilisation | 44% at RTL freeze; final <= 48% | 45.58% routed | 47.995% | 45.61% | 47.969%, 6.03 um2 left | 45.66% (target 47%) | 46.47% (target 47%) | 46.47% |
+| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 19.1 ps | 22.6 ps (limit 41.7 ps) | 13.4 ps | 13.4 ps |
+| Utilisation | 44% at RTL freeze; final <= 48% | 45.58% routed | 47.995% | 45.65% | 47.969%, 6.03 um2 left | 45.66% (target 47%) | 46.52% (target 47%) | 46.52% |
 | Identity | outline, pins, macros, grid | - | identical to the base | identical to base 1.0 | identical to final 1.0 | identical to base 1.0 | identical to base 1.0 | identical to base 1.0 |
-| ECO against 1.0 | no cell moved or removed | - | - | 37 cells added, 80 nets rerouted | 40 added, 122 resized, 318 nets rerouted | - (built again) | against 1.1: 1,648 spares added, 0 moved, 301 nets rerouted | against the spare level: 0 cells added or moved, base layers unchanged, 21,685 nets rerouted |
-| Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% | 5.8% | 8.1% | 6.0% | 5.5% | 5.5% |
-| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% | 2.11%, 1.91% | 2.11% worst rail | 2.11% worst rail | 2.26% worst rail (scaled macro power) | 2.11% worst rail | 2.11% worst rail |
+| ECO against 1.0 | no cell moved or removed | - | - | 143 cells added, 445 nets rerouted | 146 added, 315 resized, 894 nets rerouted | - (built again) | against 1.1: 1,648 spares added, 0 moved, 307 nets rerouted | against the spare level: 0 cells added or moved, base layers unchanged, 21,834 nets rerouted |
+| Vt mix | SLVT <= 32% of cells | 5.8% | 8.1% | 5.8% | 8.2% | 6.1% | 5.5% | 5.5% |
+| Static IR drop | <= 3% per rail | VDD 2.11%, VSS 1.91% | 2.11%, 1.91% | 2.11% worst rail | 2.11% worst rail | 2.29% worst rail (scaled macro power) | 2.11% worst rail | 2.11% worst rail |
 | Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on | 1,000 at 1.2 GHz | 1,000 | 1,000 |
 | Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
-| Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule case passes | none, start-rule and control start-rule cases pass | as base 1.1 (same RTL) | as base 1.1 | as base 1.1 |
-| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.3 ps, 37.4 ps | 275.2 ps, 38.8 ps | 257.4 ps, 39.4 ps; trunk at twice the spacing | 267.4 ps, 37.4 ps | 267.0 ps, 37.2 ps |
-| Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,013 cells | 32,844 cells | 30,104 cells | 31,661 cells with the spares | 31,661 cells |
+| Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule cases pass | none, start-rule and control start-rule cases pass | as base 1.1 (same RTL) | as base 1.1 | as base 1.1 |
+| Complete frame ahead of a starved packet | sent (interface, section 10.3) | - | - | `start_rule_flag` passes (51 cycles) | `start_rule_flag` passes (51 cycles) | as base 1.1 | as base 1.1 | `start_rule_flag` passes |
+| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.9 ps, 38.0 ps | 275.2 ps, 38.7 ps | **271.5 ps, 48.7 ps: fails**; trunk at twice the spacing | 268.0 ps, 38.1 ps | 267.8 ps, 38.1 ps |
+| Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,119 cells | 32,950 cells | 30,337 cells | 31,767 cells with the spares | 31,767 cells |
 | Scan | full scan, 8 chains | flush passes | flush passes | flush passes, new flops on chain 4 | flush passes, new flops on chain 5 | flush passes | flush passes | flush passes |
-| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 98.17%, 97.50%; 28/30, 19/20 | 97.99%, 97.10%; 28/30, 17/20 | 97.99%, 97.10%; 28/30, 17/20 | 97.99%, 97.10%; 28/30, 17/20 |
+| Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 98.01%, 97.10%; 28/30, 18/20 | 98.19%, 97.50%; 28/30, 19/20 | 98.01%, 97.10%; 28/30, 18/20 | 98.01%, 97.10%; 28/30, 18/20 | 98.01%, 97.10%; 28/30, 18/20 |
 | DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.4 mW | 90.5 mW | 95.4 mW at 1.2 GHz | 89.4 mW | 89.4 mW |
+| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.5 mW | 90.6 mW | 95.1 mW at 1.2 GHz | 89.5 mW | 89.5 mW |
+| `clk_core` duty cycle at the pin (r21) | - (integration notes, section 4.1) | high phase 34.2% to 52.6% | 34.2% to 52.6% | 34.2% to 52.6% | 34.2% to 52.6% | 32.2% to 51.9% | 34.2% to 52.6% | 34.2% to 52.6% |
 
 ## Use
 
@@ -191,7 +240,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench, coverage and mutant checks of `signoff`,
+It runs the reference model's tests and the start rule's unit cases, the
+lock, design, bench, coverage and mutant checks of `signoff`,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan check. `make` builds the base through placement
 into `build/base/`, `make finish` continues to the GDS, `make final` builds
@@ -214,7 +264,10 @@ redo when the content of their inputs changes; `make adopt` records an
 existing build as made from the present sources. The unit testbenches run
 with `make -f tests/unit/stuffer.mk stuffer-unit` and the fragments beside
 it, the start rule's with `make -f tests/unit/start_rule.mk start_rule-unit`,
-the model tests with `python3 -m pytest tests/model`, and the proofs of the
+the model tests with `python3 -m pytest tests/model` (both also in `make
+ci`, without the start rule's listed miss `escape_slots` at 12 slots),
+`make half_cycle` gives the half-cycle setup slack of a routed database
+(`HALF_DB`, `HALF_SDC`), and the proofs of the
 mutant survivors with `make -f tests/proofs/proofs.mk proofs`.
 
 Release 1.3: `make spare` adds the spare clusters to release 1.1 of the base
