@@ -70,6 +70,14 @@ rule in 4,000 random states, with whole words drawn, before placing them.
           new cells: 146, 13.005 um2; utilisation 48.0611%
           cells sized down for room: 273, utilisation 47.9692%, room left 6.025 um2
 
+The self-check was seen to fail on a bad input: with the ``newest_flag``
+multiplexer given word 0's flag for a write of two words (a copy of the
+script outside the tree), it stops before placement.
+
+.. code-block:: text
+
+   [ERROR] eco_fix: net eco_start_flag_d_out disagrees with the rule for fill 352, count 2, ...
+
 The final needs 273 repair buffers and delay cells sized down, against 122
 before, to keep 6 um2 under its limit. Its ECO left -5.2 ps of setup, which
 the repair stage's 42 Vt swaps mended.
