@@ -192,7 +192,8 @@ Listed misses and weaknesses:
   slack with no hold guard of its own (FF hold stayed at +3.1 ps).
 - Signal integrity and electromigration were not checked (integration notes,
   section 11). `flow/eco_fix_repair.tcl` repeats the Vt swap loop of
-  `flow/eco_vt.tcl`, and `flow/eco.tcl` and `flow/eco_slew.tcl` share code;
+  `flow/eco_vt.tcl`, `flow/grade_hold.tcl` repeats its set-up and its check
+  that no cell moved or changed size, and `flow/eco.tcl` and `flow/eco_slew.tcl` share code;
   all are stage inputs of databases that were signed off.
 
 ## Targets and results
