@@ -125,9 +125,9 @@ patches of commit d56a6c5.
    ==========================  =============  ============  ===========  =====================================
 
 ``signoff run --release`` then passed on ``hdlc_mapper_eco``,
-``hdlc_mapper_spare`` and ``hdlc_mapper_metal`` (30 checks each, ``record``
-equal to the rows the sign-off runs wrote). It was not run on the final's
-release 1.1, whose sign-off alone took about three hours beside the other runs.
+``hdlc_mapper_spare``, ``hdlc_mapper_metal`` and ``hdlc_mapper_final_eco``
+(30 checks each, ``record`` equal to the rows the sign-off runs wrote). The
+final's release run took 58 min at 12 threads on its own.
 
 .. table:: Release 1.1 and release 1.3 figures before (r15, r20) and after (r21)
 

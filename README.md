@@ -43,7 +43,7 @@ to dee843e (record of r21):
 | `hdlc_mapper` (base, release 1.0) | SIGNOFF PASS, 28 checks, figures of r14 | - (r14) | - (r20) |
 | `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 29 checks, figures of r14 | - (r14) | - (r20) |
 | `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
-| `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | not run | pass, identical to final 1.0 |
+| `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to final 1.0 |
 | `hdlc_mapper_1200` (speed grade) | SIGNOFF PASS, 29 checks | not run | **clock skew 48.7 ps against 40 ps fails**; other checks pass, identical to base 1.0 |
 | `hdlc_mapper_spare` (release 1.3) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
 | `hdlc_mapper_metal` (release 1.3) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
@@ -147,8 +147,7 @@ Listed misses and weaknesses:
   ingress port at 222.8 ps, latest the falling-edge write registers of the
   ingress store and the elastic store's register files at 271.5 ps), so it
   is not released; its tree was not built again (record of r21).
-- Release 1.4: `signoff run --release` was not run on the final's release
-  1.1, whose sign-off alone takes about two hours. `make signoff` was not
+- Release 1.4: `make signoff` was not
   run as one command: the same targets ran by hand in one build, so the
   five-hour budget of a clean rebuild is still not shown.
 - Release 1.4: the bench case `start_rule_flag` does not assert that the
