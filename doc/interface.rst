@@ -925,26 +925,12 @@ neither start the packet nor count in the ``STATUS`` fill, and a packet
 starved after them waits. A started packet waits only while the start rule
 holds its one stored word, which ``STATUS`` counts.
 
-The table gives the outcome for packets of eight words starved after one to
-seven words, with ``START_THRESHOLD`` at 1, Cm = P and the framer requesting
-in every cycle. Escape-heavy words behave as plain ones after an idle line.
-Where a plain packet waits with a held word, an escape-heavy one can abort
-once instead, since one escaped word can fill two words of the store.
-
-.. table:: Starved packets of release 1.1
-
-   =============================================  ==========================  =================
-   Before the packet                              Waits, words transferred    Aborts once, words
-                                                  (``STATUS`` fill)           transferred
-   =============================================  ==========================  =================
-   An idle line                                   1 or 2 (0)                  3 or more
-   A packet of one word                           1 (0), 2 (0 or 1)           4 or more
-   A packet of one word, 3 words transferred      on one of the two cycles    on the other cycle
-                                                  of offer tried (1)          of offer
-   A packet of three words                        1 (0), 2 or 3 (1)           4 or more
-   A frame whose end was written while the store  1 (0)                       2 or more
-   held 4 words or more
-   =============================================  ==========================  =================
+With ``START_THRESHOLD`` at 1, Cm = P and the framer requesting in every
+cycle, a packet starved after its first transferred word waits with a
+``STATUS`` fill of 0, and one starved after four words or more aborts once.
+One starved after two or three words either waits, with a fill of 0 or 1, or
+aborts once, depending on the traffic before it and the cycle in which it is
+offered.
 
 11. Release 1.3
 ===============

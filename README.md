@@ -58,7 +58,7 @@ returning one register to LVT. The new unit case `flag_inside`, bench case
 mended one, and `make ci` now runs the model tests and the start rule's unit
 cases. `.ci/run` passed on a clean clone of commit bb3dd35 with an empty HOME
 in 967 s. Release 1.4 is commit 7d85e36, which records run r21. The interface
-document also gives the starved packets that wait and abort as measured on
+document also gives the starved packets that wait and abort on
 release 1.1 (section 10.4), the register port around resets (sections 3.3,
 5.1, 6.2, 7 and 9.6), and the integration notes give the duty cycle of
 `clk_core` that the chip must hold (section 4.1).
