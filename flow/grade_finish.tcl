@@ -3,7 +3,7 @@
 # ============================================================================
 
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD)/5_6_hold.odb
+read_db $::env(BUILD)/5_7_skew.odb
 
 # Physical-only cells stay out of the netlist
 write_db $::env(BUILD)/6_final.odb
