@@ -206,7 +206,8 @@ launched on its falling edge, so a high phase longer than half the period
 takes time from those paths, and a shorter one from the paths captured on the
 falling edge. The chip holds the duty cycle at the pin within the limits of
 the table, which are the worst half-cycle setup slacks at SS of the signed-off
-databases as a share of the period (``make half_cycle``, run r21).
+databases as a share of the period (``make half_cycle``, run r21, and run
+r22 for the speed grade).
 
 .. table:: Duty cycle of ``clk_core`` at the pin
 
@@ -215,7 +216,7 @@ databases as a share of the period (``make half_cycle``, run r21).
    =====================  ===========  ============================  ==========================
    Every level but the    888.88       52.6% (23.2 ps of slack,      34.2% (141.2 ps of slack,
    speed grade                         ``hdlc_mapper_metal``)        ``hdlc_mapper_final``)
-   ``hdlc_mapper_1200``   833.33       51.9% (16.0 ps of slack)      32.2% (149.1 ps of slack)
+   ``hdlc_mapper_1200``   833.33       51.9% (15.9 ps of slack)      33.3% (139.4 ps of slack)
    =====================  ===========  ============================  ==========================
 
 4.2 Port budgets
@@ -480,32 +481,34 @@ is shorter, as the table gives.
    ============  ===========  =================  =====================  ======
    Interface     Budget       Left in the block  Worst slack            Run
    ============  ===========  =================  =====================  ======
-   ``in_`` in    400 ps       406 ps             +157.5 ps              r17
-   ``in_`` out   400 ps       406 ps             +208.1 ps              r17
-   ``odu_`` in   320 ps       486 ps             +32.3 ps               r17
-   ``odu_`` out  320 ps       486 ps             +219.5 ps              r17
+   ``in_`` in    400 ps       406 ps             +128.4 ps              r22
+   ``in_`` out   400 ps       406 ps             +200.6 ps              r22
+   ``odu_`` in   320 ps       486 ps             +41.4 ps               r22
+   ``odu_`` out  320 ps       486 ps             +223.0 ps              r22
    ============  ===========  =================  =====================  ======
 
 The tree is built again for the grade, so its register arrivals differ from
 the base's, and a chip that takes the grade must balance to the grade's own
 views.
 
-.. table:: Register arrivals of the speed grade, from the pin (run r17)
+.. table:: Register arrivals of the speed grade, from the pin
 
    ==============================  ======================  ======================
-   Figure                          Base, release 1.1       Speed grade
+   Figure                          Base 1.1 (r17)          Speed grade (r22)
    ==============================  ======================  ======================
-   ``clk_core``, mean              SS 221.3 ps, FF 148.4   SS 206.8 ps, FF 139.0
-   ``clk_cfg``, mean               SS 76.4 ps, FF 47.8     SS 72.3 ps, FF 46.0
-   ``clk_core`` insertion          267.3 ps                257.4 ps
-   ``clk_core`` skew               37.4 ps                 39.4 ps
-   Port registers, ``clk_core``    13.3 ps                 11.9 ps
+   ``clk_core``, mean              SS 221.3 ps, FF 148.4   SS 218.9 ps, FF 145.1
+   ``clk_cfg``, mean               SS 76.4 ps, FF 47.8     SS 71.6 ps, FF 45.6
+   ``clk_core`` insertion          267.3 ps                271.4 ps
+   ``clk_core`` skew               37.4 ps                 38.3 ps
+   Port registers, ``clk_core``    13.3 ps                 18.6 ps
    Abstract check                  pass                    pass
    ==============================  ======================  ======================
 
 The grade's clock trunk and branch nets are routed at twice the minimum
 spacing on the clock layers (plan, section 11.4). The leaf nets to the
-registers, clock gates and macros keep the default rule.
+registers, clock gates and macros keep the default rule. Eleven of the
+grade's clock cells are LVT, set on the routed tree to balance it; the rest
+of its tree is SLVT.
 
 11. Release 1.3
 ===============

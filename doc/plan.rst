@@ -853,6 +853,19 @@ not forbid it. Each rule wire blocks a track on either side, about 1% of the
 M4 to M6 tracks over the core. Its cost is judged in insertion delay, skew,
 congestion and DRC against the same build without the rule.
 
+The builder balances on placement estimates, and after routing the tree
+can miss the skew budget with whole gated branches early while every clock
+cell is SLVT. A stage of the grade alone (``flow/grade_skew.tcl``), after
+the hold stage, reads the routed database with the extraction of its last
+route and, while the skew exceeds 38 ps, returns one clock cell on the
+earliest sink's path to its LVT twin: the cell nearest the root whose sinks
+all lie at least 12 ps before the latest sink. A swap stays only if the
+latest sink is not later, the early tail shrinks, and setup and hold at
+both corners keep 1 ps. The twins share their layout but the implant, so no
+cell moves, no wire changes and the extraction stays valid. Re-hanging
+branches on other tree nets was tried and dropped: the tree's levels are 10
+to 25 ps apart and moved branches load shared nets.
+
 11.5 Area, Hold and Power
 -------------------------
 
@@ -888,26 +901,26 @@ adds its own drop, so the block leaves it about 0.7% of the limit.
 11.6 Outcome
 ------------
 
-The first build of the grade (run r17) met 833.33 ps with the flow's own
-levers and no RTL change. Synthesis gave the same netlist as at 888.88 ps,
-so the gain came from repair at the new period: Vt swaps and sizing after
-the tree and at global routing, and the Vt stage on the routed database.
-Repair at the new period also shortened the chains of finding G2 (14 buffers
-in series on ``write_pointer`` became 8, and 18 on the reset 11).
+The grade meets 833.33 ps with the flow's own levers and no RTL change
+beyond release 1.1's start rule. The gain comes from repair at the new
+period: Vt swaps and sizing after the tree and at global routing, and the
+Vt stage on the routed database. Repair at the new period also shortens the
+chains of finding G2 (14 buffers in series on ``write_pointer`` became 8 in
+the first build, and 18 on the reset 11).
 
-.. table:: The grade against its plan (run r17)
+.. table:: The released grade against its plan (run r22)
 
    ========================  ==================  ==================
-   Figure                    Plan                Run r17
+   Figure                    Plan                Run r22
    ========================  ==================  ==================
-   Setup, SS                 >= 0                +6.6 ps
-   Hold, SS and FF           >= 0                +3.1 ps (FF)
-   ``odu_`` input slack      +30 ps              +32.3 ps
+   Setup, SS                 >= 0                +5.3 ps
+   Hold, SS and FF           >= 0                +1.4 ps (FF)
+   ``odu_`` input slack      +30 ps              +41.4 ps
    Utilisation               47%, limit 48%      45.66%
-   SLVT                      <= 32%              6.0%
-   Insertion, skew           300 ps, 40 ps       257.4 ps, 39.4 ps
-   Static IR drop            about 2.3%, 3%      2.26%
-   Power on the workload     about 95 mW         95.4 mW
+   SLVT                      <= 32%              6.1%
+   Insertion, skew           300 ps, 40 ps       271.4 ps, 38.3 ps
+   Static IR drop            about 2.3%, 3%      2.29%
+   Power on the workload     about 95 mW         95.0 mW
    ========================  ==================  ==================
 
 12. Release 1.3: Spare Cells and a Metal-Only Change

@@ -93,6 +93,7 @@ dee843e) in one build folder, by the targets that ``make signoff`` runs.
    r21    base, release 1.1         GDS, release        +8.9            0         +3.2       0         0    4,594
    r21    final, release 1.1        GDS, sign-off       +10.9           0         +1.7       0         0    5,049
    r21    grade                     GDS, sign-off (f)   +5.3            0         +3.0       0         0    4,596
+   r22    grade                     GDS, release        +5.3            0         +1.4       0         0    4,596
    r21    spare                     GDS, release        +8.3            0         +3.2       0         0    4,764
    r21    metal                     GDS, release        +16.6           0         +3.3       0         0    4,764
    =====  ========================  ==================  ==============  ========  =========  ========  ===  ==========

@@ -21,11 +21,11 @@ hdlc_mapper_1200,core_area_um2,19584.3
 hdlc_mapper_1200,die_area_um2,20836.6
 hdlc_mapper_1200,excepted_endpoints,320
 hdlc_mapper_1200,exceptions,26
-hdlc_mapper_1200,hold_slack_ns,0.002979
+hdlc_mapper_1200,hold_slack_ns,0.001397
 hdlc_mapper_1200,max_delays_ns,15.8333
 hdlc_mapper_1200,period_ns,0.83333
-hdlc_mapper_1200,power_mw,95.064
-hdlc_mapper_1200,setup_slack_ns,0.005289
+hdlc_mapper_1200,power_mw,95.0485
+hdlc_mapper_1200,setup_slack_ns,0.005339
 hdlc_mapper_1200,synth_cells,29405
 hdlc_mapper_1200,timed_endpoints,23790
 hdlc_mapper_1200,wire_length_um,224418

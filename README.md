@@ -22,10 +22,29 @@ macros by name, the six reserved M7 bands and the pin edges. The final
 revision's picture, in the same outline, is `doc/layout_final.png` (run r13).
 Release 1.1 adds 143 and 146 cells beside the elastic store and moves none, so
 its layouts are not drawn again. The speed grade's picture is
-`doc/layout_1200.png` (run r17), and the spare level's, with its clusters
+`doc/layout_1200.png` (run r22), and the spare level's, with its clusters
 marked, is `doc/layout_spare.png` (run r20).
 
 ## Status
+
+**Release 1.4.1** releases the speed grade `hdlc_mapper_1200` with the
+mended start rule of release 1.4, the same patch as every other level. Run
+r22 built the grade again from an empty build folder with `make grade` and
+its sign-off targets, on commit e10d132 (record of r22). Its tree came out
+of routing with 48.7 ps of skew, as in r21; a new grade-only stage
+(`5_7_skew`, `flow/grade_skew.tcl`) returns 11 clock cells on the early
+paths to their LVT twins on the routed tree, with no cell moved or resized
+and no wire changed, and brings the skew to 38.3 ps:
+
+| Level | Sign-off (r22) | `signoff run --release` (r22) | Own checks, identity (r22) |
+|---|---|---|---|
+| `hdlc_mapper_1200` (speed grade, release 1.4.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass (tree 271.4 ps, 38.3 ps), identical to base 1.0 |
+
+The bench case `start_rule_flag` runs in the grade's bench at 833.33 ps and
+passes (the short frame on the line 51 cycles after its transfer); on
+release 1.2's RTL with the same bench it fails (not on the line after 101
+cycles). The grade's views were built again (`make grade_views`, abstract
+check PASS). Release 1.2 (commit d9e0a39) is superseded.
 
 **Release 1.4** mends the start rule of release 1.1 on every level that has
 it: a word that starts a frame is held alone in the elastic store only when
@@ -44,16 +63,14 @@ to dee843e (record of r21):
 | `hdlc_mapper_final` (release 1.0) | SIGNOFF PASS, 29 checks, figures of r14 | - (r14) | - (r20) |
 | `hdlc_mapper_eco` (base, release 1.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
 | `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to final 1.0 |
-| `hdlc_mapper_1200` (speed grade) | SIGNOFF PASS, 29 checks | not run | **clock skew 48.7 ps against 40 ps fails**; other checks pass, identical to base 1.0 |
+| `hdlc_mapper_1200` (speed grade) | SIGNOFF PASS, 29 checks | not run | clock skew 48.7 ps against 40 ps failed; released as release 1.4.1 (r22) |
 | `hdlc_mapper_spare` (release 1.3) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
 | `hdlc_mapper_metal` (release 1.3) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | pass, identical to base 1.0 |
 
-The speed grade is not closed with the mended rule: it passes sign-off, but
-its clock tree, built again with the changed netlist, has 48.7 ps of skew
-against the plan's 40 ps, and the released grade remains release 1.2
-(commit d9e0a39), which has the unmended rule. Its Vt stage also left a
-0.35 ps FF hold miss, which a grade-only stage (`5_6_hold`) removes by
-returning one register to LVT. The new unit case `flag_inside`, bench case
+In r21 the speed grade passed sign-off but missed the plan's skew budget,
+and release 1.4.1 releases it. Its Vt stage left a 0.35 ps FF hold miss,
+which a grade-only stage (`5_6_hold`) removes by returning one register to
+LVT. The new unit case `flag_inside`, bench case
 `start_rule_flag` and model test fail on the unmended rule and pass on the
 mended one, and `make ci` now runs the model tests and the start rule's unit
 cases. `.ci/run` passed on a clean clone of commit bb3dd35 with an empty HOME
@@ -111,9 +128,10 @@ every level with `make signoff` in a clean checkout of commit 9813806
 | `hdlc_mapper_final_eco` (release 1.1) | SIGNOFF PASS, 29 checks | - (run r15) | pass, identical to final 1.0 |
 | `hdlc_mapper_1200` (speed grade, release 1.2) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (r19) | pass, identical to base 1.0 |
 
-Release 1.2 is commit d9e0a39, which records run r19; its figures are those
-of the grade's column below. The figures of releases 1.0 and 1.1 in r19 equal
-those of r15. The grade's views are built by `make grade_views` (r19).
+Release 1.2 is commit d9e0a39, which records run r19: setup +6.6 ps, hold
++3.1 ps and a tree of 257.4 ps and 39.4 ps, with the start rule of release
+1.1. The figures of releases 1.0 and 1.1 in r19 equal those of r15. The
+grade's views are built by `make grade_views`.
 
 **Release 1.1** of both revisions removes the underrun of a frame that
 starts on an empty elastic store with a split last word, by the start rule of
@@ -142,11 +160,14 @@ its release 1.0 database.
 
 Listed misses and weaknesses:
 
-- Release 1.4: the speed grade with the mended rule fails the plan's skew
-  budget (48.7 ps against 40 ps; earliest sinks in the head scheduler and
-  ingress port at 222.8 ps, latest the falling-edge write registers of the
-  ingress store and the elastic store's register files at 271.5 ps), so it
-  is not released; its tree was not built again (record of r21).
+- Release 1.4.1: the grade meets the plan's skew budget by 1.7 ps (38.3 ps
+  against 40 ps) and FF hold by 1.4 ps. The skew stage stopped when the
+  clock path of the earliest sink, `u_front.u_ingress_port.port_data[13]`
+  at 233.1 ps, had no SLVT cell left; the latest sink is a falling-edge
+  write register of the ingress store at 271.4 ps, which no Vt swap brings
+  earlier. One of its swaps cost 1.8 ps of FF hold. Its guards fail on a
+  resized cell (seen with a scratch copy of the stage); the floors on setup
+  and hold were not seen to fail.
 - Release 1.4: `make signoff` was not
   run as one command: the same targets ran by hand in one build, so the
   five-hour budget of a clean rebuild is still not shown.
@@ -185,14 +206,14 @@ Listed misses and weaknesses:
   with nothing draining; the overrun that a credit of 26 causes was reproduced
   only by a trial case outside the bench (run r14). Throughput with the
   inserter on is measured at a 6,000-cycle interval (interface, section 9.7).
-- The released speed grade (release 1.2) has +6.6 ps of setup slack and 39.4 ps of skew against
-  the plan's 40 ps. Its ECO stage recovers area and routes every net again,
+- The released speed grade (release 1.4.1) has +5.3 ps of setup slack. Its ECO stage recovers area and routes every net again,
   which costs about 31 ps that the Vt stage regains; the Vt stage swaps by
   slack with no hold guard of its own (FF hold stayed at +3.1 ps).
 - Signal integrity and electromigration were not checked (integration notes,
   section 11). `flow/eco_fix_repair.tcl` repeats the Vt swap loop of
   `flow/eco_vt.tcl`, `flow/grade_hold.tcl` repeats its set-up and its check
-  that no cell moved or changed size, and `flow/eco.tcl` and `flow/eco_slew.tcl` share code;
+  that no cell moved or changed size, `flow/grade_skew.tcl` repeats that
+  set-up and the sink latency of `flow/cts.tcl` (duplicates D1 to D3), and `flow/eco.tcl` and `flow/eco_slew.tcl` share code;
   all are stage inputs of databases that were signed off.
 
 ## Targets and results
@@ -200,18 +221,17 @@ Listed misses and weaknesses:
 The table gives each target of the specification against the measured figure
 of each level. Release 1.0 is from run r14 (`make signoff` on commit
 8490ded), whose figures equal those of runs r13, r15 and r21. Release 1.1 of
-both revisions, the speed grade and the levels of release 1.3 are from run
-r21, with the start rule mended. The grade's released figures (release 1.2,
-run r19, unmended rule) were +6.6 ps of setup, +3.1 ps of hold and a tree of
-257.4 ps and 39.4 ps. Own-check figures are from the same databases.
+both revisions and the levels of release 1.3 are from run
+r21, with the start rule mended, and the speed grade (release 1.4.1) from
+run r22. Own-check figures are from the same databases.
 
-| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r21) | Final 1.1 (r21) | Grade (r21, not closed) | Spare 1.3 (r21) | Metal 1.3 (r21) |
+| Target | Specification | Base 1.0 (r14) | Final 1.0 (r14) | Base 1.1 (r21) | Final 1.1 (r21) | Grade 1.4.1 (r22) | Spare 1.3 (r21) | Metal 1.3 (r21) |
 |---|---|---|---|---|---|---|---|---|
 | `clk_core` setup, SS 0.63 V 100 C, 5% OCV, 27 ps | 888.88 ps | +9.8 ps | +8.8 ps | +8.9 ps | +10.9 ps | 833.33 ps: +5.3 ps | +8.3 ps | +16.6 ps |
-| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps | +3.0 ps | +3.2 ps | +3.3 ps |
+| Hold at SS and FF, 8 ps | >= 0 | +3.2 ps | +1.6 ps | +3.2 ps | +1.7 ps | +1.4 ps | +3.2 ps | +3.3 ps |
 | `clk_cfg` | 200 MHz, asynchronous | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass | met, crossings pass |
 | Modes | `func`, `shift` at 100 MHz | both timed at SS, TT, FF | both timed | both timed | both timed | both timed | both timed | both timed |
-| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 19.1 ps | 22.6 ps (limit 41.7 ps) | 13.4 ps | 13.4 ps |
+| Port budgets, port skew | `in_` 400 ps, `odu_` 320 ps, `cfg_` 2.5 ns; 44.4 ps | port skew 13.2 ps | 18.9 ps | 13.3 ps | 19.1 ps | 18.6 ps (limit 41.7 ps) | 13.4 ps | 13.4 ps |
 | Utilisation | 44% at RTL freeze; final <= 48% | 45.58% routed | 47.995% | 45.65% | 47.969%, 6.03 um2 left | 45.66% (target 47%) | 46.52% (target 47%) | 46.52% |
 | Identity | outline, pins, macros, grid | - | identical to the base | identical to base 1.0 | identical to final 1.0 | identical to base 1.0 | identical to base 1.0 | identical to base 1.0 |
 | ECO against 1.0 | no cell moved or removed | - | - | 143 cells added, 445 nets rerouted | 146 added, 315 resized, 894 nets rerouted | - (built again) | against 1.1: 1,648 spares added, 0 moved, 307 nets rerouted | against the spare level: 0 cells added or moved, base layers unchanged, 21,834 nets rerouted |
@@ -220,14 +240,14 @@ run r19, unmended rule) were +6.6 ps of setup, +3.1 ps of hold and a tree of
 | Ingress throughput | 1,000 words per kcycle | 1,000 | 1,000, also with the inserter on | 1,000 | 1,000, also with the inserter on | 1,000 at 1.2 GHz | 1,000 | 1,000 |
 | Mapped latency | <= 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
 | Underrun of a split last word | none at a fixed Cm (section 9.9) | known limit | known limit | none, start-rule cases pass | none, start-rule and control start-rule cases pass | as base 1.1 (same RTL) | as base 1.1 | as base 1.1 |
-| Complete frame ahead of a starved packet | sent (interface, section 10.3) | - | - | `start_rule_flag` passes (51 cycles) | `start_rule_flag` passes (51 cycles) | as base 1.1 | as base 1.1 | `start_rule_flag` passes |
-| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.9 ps, 38.0 ps | 275.2 ps, 38.7 ps | **271.5 ps, 48.7 ps: fails**; trunk at twice the spacing | 268.0 ps, 38.1 ps | 267.8 ps, 38.1 ps |
+| Complete frame ahead of a starved packet | sent (interface, section 10.3) | - | - | `start_rule_flag` passes (51 cycles) | `start_rule_flag` passes (51 cycles) | `start_rule_flag` passes (51 cycles) | as base 1.1 | `start_rule_flag` passes |
+| Clock tree (plan) | insertion <= 300 ps, skew <= 40 ps | 267.1 ps, 37.1 ps | 275.0 ps, 38.6 ps | 267.9 ps, 38.0 ps | 275.2 ps, 38.7 ps | 271.4 ps, 38.3 ps; trunk at twice the spacing; 11 clock cells LVT | 268.0 ps, 38.1 ps | 267.8 ps, 38.1 ps |
 | Size | about 50,000 placed instances (estimate) | 29,976 cells, 2,134 taps | 32,804 cells | 30,119 cells | 32,950 cells | 30,337 cells | 31,767 cells with the spares | 31,767 cells |
 | Scan | full scan, 8 chains | flush passes | flush passes | flush passes, new flops on chain 4 | flush passes, new flops on chain 5 | flush passes | flush passes | flush passes |
 | Coverage, mutants | 90%, 85% and 70% | 97.95%, 97.03%; 28/30, 17/20 | 98.14%, 97.44%; 28/30, 19/20 | 98.01%, 97.10%; 28/30, 18/20 | 98.19%, 97.50%; 28/30, 19/20 | 98.01%, 97.10%; 28/30, 18/20 | 98.01%, 97.10%; 28/30, 18/20 | 98.01%, 97.10%; 28/30, 18/20 |
 | DRC, LVS, routing | kit deck, no class beyond a stock block | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.5 mW | 90.6 mW | 95.1 mW at 1.2 GHz | 89.5 mW | 89.5 mW |
-| `clk_core` duty cycle at the pin (r21) | - (integration notes, section 4.1) | high phase 34.2% to 52.6% | 34.2% to 52.6% | 34.2% to 52.6% | 34.2% to 52.6% | 32.2% to 51.9% | 34.2% to 52.6% | 34.2% to 52.6% |
+| Power | - | 89.4 mW on the workload (TT) | 90.5 mW | 89.5 mW | 90.6 mW | 95.0 mW at 1.2 GHz | 89.5 mW | 89.5 mW |
+| `clk_core` duty cycle at the pin (r21) | - (integration notes, section 4.1) | high phase 34.2% to 52.6% | 34.2% to 52.6% | 34.2% to 52.6% | 34.2% to 52.6% | 33.3% to 51.9% (r22) | 34.2% to 52.6% | 34.2% to 52.6% |
 
 ## Use
 
