@@ -44,7 +44,8 @@ The bench case `start_rule_flag` runs in the grade's bench at 833.33 ps and
 passes (the short frame on the line 51 cycles after its transfer); on
 release 1.2's RTL with the same bench it fails (not on the line after 101
 cycles). The grade's views were built again (`make grade_views`, abstract
-check PASS). Release 1.2 (commit d9e0a39) is superseded.
+check PASS). Release 1.2 (commit d9e0a39) is superseded. Release 1.4.1 is
+commit b9b6651, which records run r22.
 
 **Release 1.4** mends the start rule of release 1.1 on every level that has
 it: a word that starts a frame is held alone in the elastic store only when
