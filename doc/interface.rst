@@ -880,7 +880,7 @@ sections 1 to 9.
                                  is written within two cycles of its first
    A frame's end written ahead   Sent within the store's drain time, since a word that holds a
    of a starved packet           flag is never held. A packet whose first bytes share that word
-                                 aborts once if its source then stays quiet (section 4.3)
+                                 aborts if its source then stays quiet (sections 4.3 and 10.4)
    Section 4.2                   Flags also complete a partial word while the store holds fewer
                                  than 4 words (section 10.2)
    Section 6.3,                  A value of 0 to 3 acts as 4. Reads return the value written
@@ -917,7 +917,7 @@ sections 1 to 9.
 
 The first paragraph of section 9.9 holds for the final revision. A packet
 started on ``START_THRESHOLD`` and starved by its source either waits, with
-flags sent until its source resumes, or aborts once, as section 4.3 allows.
+flags sent until its source resumes, or aborts, as section 4.3 allows.
 A packet that waits sends no abort and leaves ``UNDERRUNS`` unchanged. The
 ingress port and the pair buffer keep up to two transferred words of a packet
 back until the words after them arrive. Those words are not stored, so they
@@ -927,10 +927,13 @@ holds its one stored word, which ``STATUS`` counts.
 
 With ``START_THRESHOLD`` at 1, Cm = P and the framer requesting in every
 cycle, a packet starved after its first transferred word waits with a
-``STATUS`` fill of 0, and one starved after four words or more aborts once.
-One starved after two or three words either waits, with a fill of 0 or 1, or
-aborts once, depending on the traffic before it and the cycle in which it is
-offered.
+``STATUS`` fill of 0, and one starved after four words or more aborts. One
+starved after two or three words either waits, with a fill of 0 or 1, or
+aborts, depending on the traffic before it and the cycle in which it is
+offered. A packet that aborts can abort a second time after its source
+resumes when its last word is sent as two halves (section 9.4, or
+hdlc_mapper Transmit Mapper: Plan, section 2.2, for a build with fewer escape
+slots), because the words after an abort are taken without depth.
 
 11. Release 1.3
 ===============

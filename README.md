@@ -210,7 +210,9 @@ Listed misses and weaknesses:
   inserter on is measured at a 6,000-cycle interval (interface, section 9.7).
 - The released speed grade (release 1.4.1) has +5.3 ps of setup slack. Its ECO stage recovers area and routes every net again,
   which costs about 31 ps that the Vt stage regains; the Vt stage swaps by
-  slack with no hold guard of its own (FF hold stayed at +3.1 ps).
+  slack with no hold guard of its own: it left a 0.35 ps FF hold miss (run
+  r21), which the hold stage removes, and the grade has +1.4 ps of FF hold
+  (run r22).
 - Signal integrity and electromigration were not checked (integration notes,
   section 11). `flow/eco_fix_repair.tcl` repeats the Vt swap loop of
   `flow/eco_vt.tcl`, `flow/grade_hold.tcl` repeats its set-up and its check
