@@ -46,7 +46,8 @@ release 1.2's RTL with the same bench it fails (not on the line after 101
 cycles). The grade's views were built again (`make grade_views`, abstract
 check PASS). Release 1.2 (commit d9e0a39) is superseded. Release 1.4.1 is
 commit b9b6651, which records run r22. `.ci/run` passed on a clean clone of
-commit 727bb41 with an empty HOME in 1,846 s.
+commit 727bb41 with an empty HOME in 1,846 s, and on one of commit cef1e59
+with an empty environment (PATH only) and an empty HOME in 1,643 s.
 
 **Release 1.4** mends the start rule of release 1.1 on every level that has
 it: a word that starts a frame is held alone in the elastic store only when
